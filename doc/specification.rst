@@ -1,0 +1,1075 @@
+Hiiaka-VCS specification
+========================
+
+Hiiaka-VCS is the transmit virtual channel and unordered I/O scheduler of a
+memory-expansion device's x4 PCIe 6 and CXL 3 port. It takes TLPs from the
+device fabric into 32 queues, picks one queue head per cycle by weighted
+round robin under PCIe ordering and the partner's flow-control credits, packs
+the picked TLPs into flits for the link layer, and retires the completions
+that come back for its own requests. It is one flat block, ``hiiaka_vcs``,
+in ASAP7 at 1.25 ns (SS, 0.63 V, 100 C), with ten SRAM macros.
+
+The ports, registers and header fields are in the interface note. This note
+is the plan that the RTL, the reference model, the testbench and the flow
+are built from.
+
+Sizing
+------
+
+The sizing parameter is ``FUNCTIONS``, built at 8. Each function has four
+queues (posted, non-posted and completion in the ordered channel, and the
+unordered channel), so there are 32 queues, numbered ``4 * function +
+channel``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - queue entries
+     - 4 per queue, 128 in all
+     - header store of 128 words; ``{function, channel, slot}`` is 7 bits
+   * - payload granules
+     - 128 of 64 bytes
+     - four 64x256 macros, two halves of 512 bits
+   * - largest payload
+     - 256 bytes, 4 granules, 64 DW
+     - two 1,024-bit beats
+   * - granule reserve
+     - 4 per channel, 16 in all
+     - one largest payload each; 112 granules are shared
+   * - tags
+     - 1,024
+     - four 256-word tracker banks, bank = ``tag[1:0]``
+   * - packer slots
+     - 8
+     - pick to last granule read is at most 5 cycles at full rate, plus 3
+       for the conservative credit rule
+   * - completion skid
+     - 4 entries
+     - one registered ``lnk_rxc_ready`` cycle, one bank wait and two spare
+
+The header store needs 16 entries per function, so the two 128x64 macros
+hold exactly 8 functions and the tracker word has room for 3 function bits.
+``FUNCTIONS`` can therefore range from 4 to 8. The trial synthesis and the
+decision on ``FUNCTIONS`` are recorded in the runs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - Job
+   * - ``queue_manager``
+     - QM
+     - ``fab_tx`` ingress register, ready bits, header writes, payload
+       granule pool and reserve, per-entry granule lists
+   * - ``scheduler``
+     - SC
+     - per-entry ordering masks, eligibility, weighted round robin, partner
+       and packer credits, credit hold, the pick register
+   * - ``tag_allocator``
+     - SC
+     - free-tag bitmap, four prefetched tags, tags in use
+   * - ``flit_packer``
+     - PK
+     - header and granule reads, reorder buffer, two alignment stages, flit
+       accumulator, ``lnk_flit`` beat register, tracker allocations
+   * - ``tracker_bank`` x4
+     - TB0 to TB3
+     - one 256x34 bank each, allocation writes, completion read, update and
+       write-back, sweep
+   * - ``completion_merge``
+     - ungated
+     - ``lnk_rxc`` skid buffer, in-order issue to the banks, result FIFO,
+       ``fab_rxc`` output register
+   * - ``apb_registers``
+     - ``clk_apb``
+     - registers of the interface note
+   * - ``config_sync``
+     - both
+     - configuration image to ``clk_core``, status snapshot back
+   * - ``clock_root``, ``region_gate``, ``sync_cell``
+     - 
+     - the root muxes, the region clock gates and the synchronizers, the
+       only places where kit cells are instantiated
+   * - ``sram_header``, ``sram_payload``, ``sram_tracker``
+     - 
+     - SRAM wrappers, the only places where macros are instantiated
+
+The top level ``hiiaka_vcs`` holds the reset synchronizer, one reset
+register and one enable register per region, the payload phase register and
+the ``lnk_fc`` port register, and wires the units together.
+
+Main paths
+----------
+
+Cycles are counted in ``clk_core`` edges. Edge 0 is the edge on which a
+transfer happens at a port.
+
+Ingress, pick and flit, without contention, for a TLP of one beat and at
+most one granule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - ``fab_tx`` beat taken into the ingress register
+   * - 1
+     - header written to the header store; first granule written to the
+       half in its write phase; enqueue event registered in the scheduler
+   * - 2
+     - last granule of a one-granule TLP already written; eligibility of the
+       head registered
+   * - 3
+     - pick register loaded (the pick is cycle 3)
+   * - 4
+     - packer slot loaded; header read and first granule read issued
+   * - 5
+     - read data registered in the reorder buffer
+   * - 6
+     - alignment stage 1 (chunk of header and granule DWs)
+   * - 7
+     - alignment stage 2 (chunk written into the flit accumulator)
+   * - 8
+     - beat register loaded
+   * - 9
+     - earliest ``lnk_flit`` transfer of the beat
+
+A lone TLP of up to 29 DW has the rest of its flit filled with NOPs at edge
+7, so its beat leaves at edge 9. The pick-to-flit figure is the number of
+edges from the pick edge to the ``lnk_flit`` transfer of the beat that holds
+the TLP's first byte, at most 7 by the specification. For a lone 64-byte TLP
+it is 6, and for a lone 256-byte TLP 7, because beat 0 waits for DW 29. A
+TLP whose last granule is written on edge ``w`` is picked on edge ``w + 2``
+at the earliest, so a two-granule beat is picked one edge later and a
+two-beat TLP on edge 6.
+
+Completion, south to north, without bank conflicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - ``lnk_rxc`` header taken into the skid buffer
+   * - 1
+     - issue register loaded from the skid head; the bank's enable register
+       set
+   * - 2
+     - bank read (or forward from the update register)
+   * - 3
+     - update register loaded (new remaining count, lower address, checks)
+   * - 4
+     - write-back; result into the result FIFO and the ``fab_rxc`` register
+   * - 5
+     - ``fab_rxc`` transfer
+
+The completion figure is the number of edges from the ``lnk_rxc`` transfer
+to the ``fab_rxc`` transfer, 5 here against at most 6 by the specification.
+
+Memories
+--------
+
+Header store
+~~~~~~~~~~~~
+
+Two ``fakeregfile_128x64`` two-port macros hold header bits [63:0] and
+[127:64] at address ``{function, channel, slot}``. The queue manager writes
+through the write port on the QM clock, and the packer reads through the
+read port on the PK clock. An entry stays allocated from its first beat
+until the packer has read its header, so a header is never overwritten
+before it is read.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+Four ``fakeram7_64x256`` single-port macros form two halves: macros 0 and 1
+are half 0, macros 2 and 3 are half 1, and a 64-byte granule is one address
+of a half. A phase register that toggles every cycle from reset decides the
+use of each half. With phase 0, half 0 is written and half 1 is read. With
+phase 1 it is the other way round. Each macro therefore alternates between
+one write and one read, and in every cycle one granule can be written and
+one read, whatever the TLP sizes. Granule ``g`` is ``{half, index}``, 7 bits.
+
+Each half keeps a free list of its 64 granules. The ingress writes the
+oldest unwritten granule of the ingress register into the half in its write
+phase, taking that half's next free granule. A TLP's granules therefore
+alternate halves when they are written in consecutive cycles. The packer
+returns a granule to its half's free list when it reads it.
+
+Granules are claimed for a whole TLP when its first beat is taken, by
+channel. A claim of ``n`` granules by channel ``c`` is allowed when the
+granules in use beyond each channel's reserve of 4 stay within the 112
+shared ones::
+
+    sum over c' != c of max(used[c'] - 4, 0) + max(used[c] + n - 4, 0) <= 112
+
+The ready rule asks for ``n`` = 4. So a channel can always take a largest
+TLP when its own granules are at most 4, however many the other channels,
+stalled on credits, hold. The physical granules are taken at the write and
+the claim count drops as the packer reads them.
+
+Tracker banks
+~~~~~~~~~~~~~
+
+Four ``fakeram7_256x34`` single-port macros. Bank ``b`` holds tags with
+``tag[1:0] = b`` at index ``tag[9:2]``. A word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [33]
+     - even parity over bits [32:0]
+   * - [32:30]
+     - function
+   * - [29:17]
+     - remaining byte count; 0 marks a free entry
+   * - [16:10]
+     - expected lower address
+   * - [9:0]
+     - fabric tag
+
+After every core reset the four banks are swept to all zeros in 256 cycles,
+one index per cycle in every bank, with ``lnk_rxc_ready`` and every
+``fab_tx_ready`` bit low. A completion is a read and a write-back two edges
+later. The conflict rules are:
+
+- A completion with the same tag as the completion issued in the cycle
+  before skips its read and takes the update register's value.
+- Any other completion is issued only in a cycle whose read edge has no
+  write-back due in its bank. It waits in the skid buffer, and the ones
+  behind it wait too, so completions stay in order.
+- An allocation write waits in the bank's one-entry allocation register and
+  is written on the first edge with no write-back due, ahead of any new
+  completion read. The bank reports ``alloc_waiting`` while it holds one.
+
+The banks are single-port, so a read edge and a write edge never coincide
+in one bank. The SRAM wrappers hold chip enable and write enable low while
+``scan_mode`` is 1, so scan shift never writes an SRAM.
+
+Queue manager
+-------------
+
+The ingress register takes a beat on each ``fab_tx`` transfer. It holds the
+header, the 1,024 data bits and the number of granules of the beat still to
+be written. One granule leaves it per cycle, into the half in its write
+phase, when that half has a free granule.
+
+``fab_tx_ready[q]`` is registered. In cycle ``k`` the queue manager computes
+the value shown in cycle ``k+1`` from its registered state and the transfer
+that happens at edge ``k``, if any, including that transfer's granule count
+from ``fab_tx_header`` and ``fab_tx_first``. Outside a TLP, bit ``q`` is 1
+when the core is running, queue ``q``'s weight is not 0, the queue has a
+free entry after edge ``k``, the granule rule allows 4 more for its channel
+after edge ``k``, and the ingress register will be empty after the write of
+cycle ``k+1``. Between the two beats of a TLP only the pending queue's bit
+can be 1, and it depends only on the ingress register.
+
+When the first beat of a TLP is taken, the queue manager allocates the
+queue's tail entry and claims the TLP's granules. In the next cycle it
+writes the header, and sends the enqueue event to the scheduler with the
+queue, the slot, the data credits the TLP needs (``ceil(length / 4)``, 0
+without payload), and the RO and IDO bits. An entry is complete when all its
+granules are written. A TLP without payload is complete when its header is
+written. The entry's granule list (up to four 7-bit granules) stays in the
+queue manager for the packer.
+
+After a core reset the ingress expects a first beat in every queue, and a
+beat with ``first`` = 0 is taken (its ready bit is 1) and dropped without
+claiming anything. This covers a second beat whose first beat was lost in
+the reset.
+
+Scheduler
+---------
+
+The pick loop
+~~~~~~~~~~~~~
+
+The loop runs from the registered eligibility through a 32-way rotating
+priority to the pick register, and from the pick through the debit into the
+credit counters. We keep only a two-way select, a small bypass term, the
+priority and the debit inside the cycle. Everything else is computed a cycle
+early from registered state.
+
+For each queue the scheduler computes, one cycle ahead, two candidates: the
+head entry and the entry behind it. In the pick cycle the last pick selects
+which one stands (the entry behind the head if the queue itself was picked
+last). A queue can therefore be picked in consecutive cycles.
+
+A candidate is eligible when all of the following hold:
+
+- it is present and complete,
+- the ordering rule passes (below),
+- the partner has the credits (below),
+- the packer has a free slot (below),
+- for a non-posted or unordered request, a prefetched tag is available and
+  that tag's bank has no allocation write waiting,
+- its channel is not held for another queue (credit hold, below),
+- its channel had no ``lnk_fc_init`` in the last two cycles.
+
+Weighted round robin
+~~~~~~~~~~~~~~~~~~~~
+
+Each queue has a weight counter, loaded from its weight. Eligible queues
+with a count above 0 go first, in rotating order starting after the last
+picked queue. When no eligible queue has a count above 0, all eligible
+queues compete in the same rotating order and every counter reloads from
+its weight in that cycle. A pick in the first group decrements the picked
+queue's counter. After reset every weight is 1 and every counter is 1.
+
+A queue with weight 0 takes no new TLPs, because its ready bit is 0. Its
+counter reloads to 0, so the entries it already holds leave in the rounds
+where no eligible queue has a count left. This happens at least once in
+every 16 x 32 picks of other queues, so no entry waits for ever.
+
+Ordering
+~~~~~~~~
+
+Ordering in the ordered channel is held port-wide, as PCIe requires within
+one traffic class. Each entry of the posted, non-posted and completion
+queues carries a mask of the 32 posted slots (``{function, slot}``). At
+enqueue the mask is the set of posted slots that are occupied, that is,
+taken and not yet picked, not counting the entry itself. When a posted TLP
+is picked its slot bit is cleared in every mask. A mask can only lose bits,
+so it never wraps, and a bit is cleared only when the TLP it stands for
+leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Waits for
+   * - posted, RO = 1
+     - nothing
+   * - posted, IDO = 1
+     - older posted TLPs of its own function
+   * - posted
+     - all older posted TLPs
+   * - non-posted, IDO = 1
+     - older posted TLPs of its own function
+   * - non-posted
+     - all older posted TLPs (RO does not let a read pass a write)
+   * - completion, RO = 1
+     - nothing
+   * - completion, IDO = 1
+     - older posted TLPs of its own function
+   * - completion
+     - all older posted TLPs
+   * - unordered
+     - nothing
+
+With RO and IDO both set, RO applies. Posted TLPs never wait for the other
+two channels, and TLPs of one queue leave in order. Weighted round robin
+reorders only what the table leaves free.
+
+The ordering check for a candidate is computed a cycle early from its mask
+with the last pick's slot already cleared. In the pick cycle one bypass term
+is added, so that a TLP blocked only by the posted TLP picked in the cycle
+before becomes eligible at once: the early computation also gives, for a
+mask with exactly one relevant bit, the posted queue that bit belongs to.
+That slot must be its queue's head, because every older posted TLP of that
+queue is in the mask too. In the pick cycle the candidate passes if that
+posted queue was the last pick. Posted TLPs of different functions can so
+leave on consecutive cycles.
+
+Partner credits
+~~~~~~~~~~~~~~~
+
+There is a header counter (12 bits) and a data counter (16 bits) for each of
+the four channels, and an infinite flag for each. An ``lnk_fc`` update is
+taken into the port register and applied on the next edge. A credit update
+with ``init`` replaces the counters and flags of its channel. Otherwise it
+adds. A pick debits one header credit and ``ceil(length / 4)`` data credits
+of its channel, unless the type is infinite. A return and a debit on the
+same edge both apply.
+
+Sufficiency is computed a cycle early from the registered counters, in two
+forms: exact (the counter covers the need) and conservative (the counter
+covers the need plus the largest debit of that type, 1 header or 16 data
+credits). In the pick cycle the conservative form stands for a channel that
+was picked in the cycle before, and the exact one otherwise. Returns only
+add, so the conservative form never overdraws, and after a cycle with no
+pick of a channel the exact form stands again, so no pool size can
+deadlock.
+
+Credit hold
+~~~~~~~~~~~
+
+Small TLPs could otherwise starve a large one for ever: each returned credit
+would go to another small TLP, and the large one would never see enough. So
+when the rotating order, among queues with a count above 0, reaches a queue
+whose candidate lacks only partner credits before it reaches the picked
+queue (or when nothing is picked), that channel is held for that queue. While a
+channel is held, no other queue of the channel is eligible. Other channels
+go on. The hold ends when the holding queue is picked, and at reset or an
+``init`` of the channel. The hold is registered, so it takes effect in the
+next cycle.
+
+Packer credits
+~~~~~~~~~~~~~~
+
+The packer has 8 slots. A pick takes one and the packer returns it when it
+has read the TLP's header and last granule. The check uses the same rule as
+the partner credits: at least 1 slot, or at least 2 if there was a pick in
+the cycle before. Link backpressure therefore stops the picks before the
+packer overflows.
+
+Tags
+~~~~
+
+The tag allocator keeps a 1,024-bit free map and up to four prefetched tags,
+taken in rotating bank order so that consecutive requests use different
+banks. It searches one bank a cycle and can prefetch one tag a cycle. A
+non-posted or unordered candidate needs a prefetched tag after the last
+pick: at least one, or at least two if the last pick took one. The tag's
+bank must have no allocation waiting. A bank counts as waiting from the pick
+of a request with one of its tags until the bank has written the
+allocation. A released tag returns to the free map on the edge after the
+completion that frees it.
+
+Stalls and bypasses
+~~~~~~~~~~~~~~~~~~~
+
+These are the only ones. Each is in the pipeline model.
+
+- the conservative partner-credit, packer-slot and tag forms after a pick,
+- the credit hold,
+- two cycles without picks of a channel after its ``init``,
+- the entry-behind-head candidate after a pick of the same queue,
+- the ordering bypass for the posted TLP picked in the cycle before.
+
+Flit packer
+-----------
+
+The packer takes each pick into one of its 8 slots, in pick order, with the
+queue, slot, tag and the entry's granule list from the queue manager.
+It reads each TLP's header from the header store and its granules from the
+payload halves. It sends TLPs in pick order.
+
+Granule reads follow the phase: in each cycle the packer reads the oldest
+unread granule, among the first four unread granules in pick order, that lies
+in the half in its read phase and whose reorder-buffer entry is free. Data go
+to a four-entry reorder buffer, and the alignment stages take them out in
+pick order. With one 64-byte TLP picked per cycle from TLPs taken one per
+cycle, consecutive granules alternate halves, so one granule is read in every
+cycle.
+
+Alignment stage 1 forms a chunk of at most 20 DW: a TLP's header (3 or 4 DW,
+with the block's tag written into DW1 [9:0] for a non-posted or unordered
+request) followed by its first granule, or a later granule alone, with the
+last granule cut to the TLP's length. Stage 2 shifts the chunk to the
+accumulator's write position and writes it into the 59-DW flit accumulator,
+carrying what does not fit into the next flit. When no other TLP is in the
+packer (no other slot in use, nothing else in the reorder buffer or stage 1)
+and a flit has begun, stage 2 fills the rest of the flit with zero DWs, which
+are NOP TLPs, on the same edge as it writes its chunk, or on the next edge
+where it has nothing to write.
+
+The beat register takes beat 0 (bytes 0 to 117) once DW 0 to 29 of the flit
+are written, and beat 1 once all 59 are written and beat 0 has left. A
+beat stays in the register until ``lnk_flit_ready``. The accumulator does
+not overwrite DWs of a beat that has not yet been taken.
+
+For each non-posted or unordered request, the packer sends the tracker bank
+of its tag an allocation: index ``tag[9:2]``, function, remaining count
+``4 * length`` (4,096 for length 0), expected lower address and the fabric
+tag, from the header it read.
+
+Completions
+-----------
+
+The completion merge takes ``lnk_rxc`` headers into a 4-entry skid buffer
+and issues them in order, one per cycle at most, to the bank of their tag,
+under the conflict rules above. It issues only when the result FIFO has room
+for every completion in flight. ``lnk_rxc_ready`` is registered and is 1
+when the skid buffer will have a free entry in the next cycle. Each bank
+reads the entry, checks parity, and computes the outcome of the interface
+note. The update register holds the new word, which is written back two
+edges after the read. The result (function, fabric tag, last, error, or
+discard) goes to the merge, which sends it north with the header and its
+tag field replaced. A completion that ends a request releases its tag to the
+tag allocator.
+
+Resets
+------
+
+``rst_core_n`` is synchronized in two stages (``sync_cell``) and then
+registered once per region, so every region leaves reset on the same edge.
+Every flop in the core domain has a synchronous reset or needs none. After a
+core reset:
+
+- the queues, the payload pool, the packer, the credit counters (0, finite)
+  and the holds are empty, the weight counters are 1 and every tag is free,
+- the banks are swept in 256 cycles,
+- ``fab_tx_ready``, ``lnk_rxc_ready``, ``lnk_flit_valid`` and
+  ``fab_rxc_valid`` are 0 until the sweep is done and the first
+  configuration image has been loaded,
+- beats with ``first`` = 0 are discarded until a first beat arrives.
+
+A core reset also resets the link layer, so the partner's credits arrive
+again by ``init`` and no completion for an earlier request arrives.
+
+``apb_presetn`` resets the APB registers and the APB side of
+``config_sync``. The core keeps running with the image it holds until the
+next image (now the reset values) arrives. APB accesses are answered from
+the first cycle after the reset.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side holds an image of the 128 weight bits, copied from the
+registers when a handshake starts, and stable until it is acknowledged. It
+toggles a request, which reaches the core through a two-stage
+``sync_cell``. The core loads the image into its weight register on the
+synchronized toggle and toggles the acknowledge, which returns the same way.
+The APB side starts a new handshake as soon as the last one is acknowledged,
+so the core's copy equals the registers within two handshakes of a write,
+after either reset too. ``STATUS.image_current`` is 1 when the image of the
+last acknowledged handshake equals the registers.
+
+The status snapshot (running, tags in use, error events since the last
+snapshot and the last discarded tag) crosses the other way with the same
+handshake. The APB side ORs the events into ``ERROR``.
+
+Clocking
+--------
+
+Trunk
+~~~~~
+
+``clock_root`` selects ``clk_core`` or ``scan_clk`` at the root (an AO22 and
+an inverter, since the kit has no two-input mux) and a second copy selects
+``clk_apb`` or ``scan_clk`` at the APB root. The trunk runs from the
+``clk_core`` pin in the middle of the north edge down a macro channel to the
+logic band, and along the strip as a balanced one-dimensional H-tree of
+three levels on M6 and M7 with a double-width, double-spacing rule. Its
+eight leaves are all 7W/16 of wire from the root, where W is the strip's
+width.
+
+Each region's gate stands at the leaf nearest the region's centroid. A
+region that covers more than one leaf gets a clone of its gate at each leaf
+it covers, all driven by the region's one enable register. A leaf with no
+gate is pruned. Below the gates the clock tree tool builds the regional
+trees on the tap nets only. Macro clock pins hang on the register trees:
+the header store's write clock on QM, its read clock on PK, each tracker
+bank on its TB region, and the payload macros on the ungated tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget, SS
+     - Target
+   * - pin to tap, including the scan mux
+     - 205 ps
+   * - region gate
+     - 40 ps
+   * - regional tree, at most 25 um of reach
+     - 105 ps
+   * - insertion at any flop or macro clock pin
+     - 350 ps at most
+   * - skew across all regions
+     - 80 ps at most
+   * - port registers against their mean arrival, SS and FF
+     - within 25 ps
+
+Trunk buffers may be SLVT. Ungated branches to port registers are padded by
+one gate delay so that every port register lands within 25 ps of the mean.
+
+Region gates and enables
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each region gate is a kit ICG with its test enable on ``scan_en``. Its
+enable comes from a register clocked by the trunk tap, one cycle ahead: the
+register's value in cycle ``t`` decides whether the gate passes the edge at
+the end of cycle ``t``. The register takes the region's reset (both the
+synchronized reset and the region's reset register) ORed with the region's
+wake term, so every gate is open for the whole reset.
+
+A unit's ``wake`` output, computed in cycle ``t``, must be 1 whenever any
+flop or SRAM of the region can change at the end of cycle ``t + 1``. It may
+be 1 more often. Inputs that come from another region are covered by a
+term that is known a cycle ahead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Wake when
+   * - QM
+     - any ``fab_tx_ready`` bit will be 1, a granule is waiting in the
+       ingress register, any entry is allocated, or a configuration image
+       is about to load
+   * - SC
+     - any entry is present, a packer slot is in use, an ``lnk_fc`` update
+       arrives at the port, an enqueue is coming, a tag is being released
+       or prefetched, a bank allocation is waiting, a hold is set, or an
+       image is about to load
+   * - PK
+     - any entry is present in the scheduler, a packer slot is in use, or
+       a beat or flit is in progress
+   * - TB ``b``
+     - the skid head will issue to bank ``b``, a write-back or allocation is
+       due in bank ``b``, or the sweep runs
+
+The tightest enable path starts at the ``lnk_rxc`` skid flops, which are
+ungated, decodes the bank and sets its enable register. It has about 880 ps
+for the decode and up to 200 um of wire. Ungated flops are limited to the
+enable registers, the reset registers, the synchronizers, the ``lnk_fc`` port
+register, the payload phase register, ``completion_merge`` and
+``config_sync``'s core side, so at least 85% of the ``clk_core`` flops sit
+behind a region gate.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip, the link layer to the south and the fabric to
+the north, routed on M1 to M7. The outline is set from the trial netlist's
+cell area at 54% utilization and fixed at RTL freeze. Every macro stands
+along the north edge, flush with it, in mirrored pairs whose pin edges face
+a shared channel. The macros' pins are on one side edge on M4, so
+north-south nets cross the macros on M5 and M7 and turn into the channels.
+A payload pair faces about 1,040 pins, so each payload channel is at least
+32 um wide and holds the staging registers and the hold buffers of the
+macro inputs, with soft blockages against other logic. Below the macros a
+logic band of at least 28 um holds the trunk, the south port registers and
+most logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the strip from west
+     - North band
+     - South band
+     - Pins
+   * - first 5%
+     - APB registers, synchronizers
+     - reset and scan
+     - APB, scan, resets, ``clk_apb``, ``scan_clk`` (west)
+   * - next 15%
+     - TB0 to TB3 macros, two pairs
+     - tracker logic, ``lnk_rxc`` skid
+     - ``fab_rxc_`` (north), ``lnk_rxc_`` (south)
+   * - next 13%
+     - scheduler
+     - scheduler, tag allocator
+     - ``lnk_fc_`` (south)
+   * - next 8%
+     - header macros
+     - packer head
+     - ``fab_tx_header`` and control (north)
+   * - last 59%
+     - payload macros, two pairs, two channels
+     - packer
+     - ``fab_tx_data`` (north), ``clk_core`` (north, middle),
+       ``lnk_flit_`` (south)
+
+``fab_tx_data`` bits are ordered along the north edge to match the payload
+macros' bits, and ``lnk_flit_data`` along the south edge to match the
+packer's byte lanes. If the outline leaves less than 28 um under the
+payload macros, the packer moves beside them at the strip's full height.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 and M6 straps cross the core, M5 also
+over every macro to reach its M4 supply pins, and M7 straps carry the
+block's supply pins. The limit is 2% static drop per rail, with 2.0 mW for
+each 64x256 macro and 1.0 mW for each 128x64 or 256x34 macro (14 mW in all)
+added to the workload's power.
+
+Scan
+----
+
+About 16 chains of at most 700 flops are stitched by location after
+placement. APB flops have their own chain, so no chain crosses between the
+two clock trees, and no chain ends on a synchronizer's first stage. ASAP7's
+``SDFHx1`` has only an inverted output, so the chains invert. In shift mode
+``scan_mode`` and ``scan_en`` are 1, both roots pass ``scan_clk``, and every
+region gate is forced on.
+
+Vt
+--
+
+Flops and clock buffers are LVT. Logic starts from RVT and LVT. SLVT is used
+only where timing repair needs it, on at most 32% of the cells.
+
+What the SRAM figures rest on
+-----------------------------
+
+The three macros have typical-only Liberty views, so every timing figure
+through them carries a 10% derate and is an estimate. Their behavioural
+models are the project's own, with the LEF's pins.
+
+Unit boundaries
+---------------
+
+Every core unit has ``clk`` (its region's clock), ``rst`` (its region's
+synchronous reset, active high) and, where it is gated, a ``wake`` output as
+defined under Clocking. ``Q`` is ``4 * FUNCTIONS``. Entry ``{queue, slot}``
+is index ``4 * queue + slot``. Signals are named from the receiver's side
+only where the table says so.
+
+queue_manager
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``fab_tx_*``
+     - in/out
+     - 
+     - the ports of the interface note
+   * - ``running``
+     - in
+     - 1
+     - the core is running
+   * - ``weights``
+     - in
+     - 4Q
+     - queue ``q``'s weight in ``[4q+3:4q]``
+   * - ``image_load_soon``
+     - in
+     - 1
+     - a configuration image loads on the next edge
+   * - ``phase``
+     - in
+     - 1
+     - payload phase; half ``phase`` is written in this cycle
+   * - ``header_write_enable``, ``header_write_address``,
+       ``header_write_data``
+     - out
+     - 1, 7, 128
+     - header store write port, taken on this edge
+   * - ``payload_write_enable``, ``payload_write_address``,
+       ``payload_write_data``
+     - out
+     - 1, 6, 512
+     - granule write into the half in its write phase, taken on this edge
+   * - ``enqueue_valid``, ``enqueue_queue``, ``enqueue_slot``,
+       ``enqueue_credits``, ``enqueue_ro``, ``enqueue_ido``
+     - out
+     - 1, 5, 2, 5, 1, 1
+     - registered; a new entry, held for one cycle
+   * - ``entry_complete``
+     - out
+     - 4Q
+     - registered; every granule of the entry is written
+   * - ``lookup_queue``, ``lookup_slot``
+     - in
+     - 5, 2
+     - entry whose granule list the packer wants
+   * - ``lookup_granules``, ``lookup_count``
+     - out
+     - 28, 3
+     - combinational; granule ``i`` in ``[7i+6:7i]``, and how many
+   * - ``slot_release_valid``, ``slot_release_queue``
+     - in
+     - 1, 5
+     - the packer has read the header of that queue's oldest allocated
+       entry, which is now free
+   * - ``granule_release_valid``, ``granule_release``,
+       ``granule_release_channel``
+     - in
+     - 1, 7, 2
+     - the packer has read that granule, claimed by that channel
+   * - ``fabric_protocol_event``
+     - out
+     - 1
+     - registered pulse for ``ERROR.fabric_protocol``
+   * - ``wake``
+     - out
+     - 1
+     - 
+
+scheduler
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``enqueue_*``, ``entry_complete``
+     - in
+     - 
+     - from the queue manager
+   * - ``fc_valid``, ``fc_init``, ``fc_channel``, ``fc_header``,
+       ``fc_data``, ``fc_header_infinite``, ``fc_data_infinite``
+     - in
+     - 1, 1, 2, 12, 16, 1, 1
+     - the ``lnk_fc`` port register
+   * - ``fc_arriving``
+     - in
+     - 1
+     - ``lnk_fc_valid`` at the port, for ``wake``
+   * - ``weights``, ``running``, ``image_load_soon``
+     - in
+     - 
+     - as for the queue manager
+   * - ``packer_credit_return``
+     - in
+     - 2
+     - slots the packer frees on this edge
+   * - ``packer_busy``
+     - in
+     - 1
+     - a packer slot is in use
+   * - ``tag_count``, ``tag_head``, ``tag_second``
+     - in
+     - 3, 10, 10
+     - prefetched tags from the tag allocator, head first
+   * - ``alloc_written``
+     - in
+     - 4
+     - pulse: bank ``b`` wrote an allocation on this edge
+   * - ``release_soon``
+     - in
+     - 1
+     - a completion in flight may release a tag, for ``wake``
+   * - ``pick_valid``, ``pick_queue``, ``pick_slot``, ``pick_tag``,
+       ``pick_tagged``
+     - out
+     - 1, 5, 2, 10, 1
+     - the pick register; ``pick_tagged`` for non-posted and unordered
+   * - ``bank_pending``
+     - out
+     - 4
+     - registered; an allocation is on its way to bank ``b``
+   * - ``any_present``
+     - out
+     - 1
+     - registered; some entry is present
+   * - ``wake``
+     - out
+     - 1
+     - 
+
+tag_allocator
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``consume``
+     - in
+     - 1
+     - the pick register holds a tagged pick; the head tag is taken on this
+       edge
+   * - ``release_valid``, ``release_tag``
+     - in
+     - 1, 10
+     - the tag is free again from this edge
+   * - ``tag_count``, ``tag_head``, ``tag_second``
+     - out
+     - 3, 10, 10
+     - registered
+   * - ``tags_in_use``
+     - out
+     - 11
+     - registered; tags that are neither free nor prefetched
+   * - ``busy``
+     - out
+     - 1
+     - the prefetch is not full and a free tag exists
+
+flit_packer
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``pick_*``
+     - in
+     - 
+     - the scheduler's pick register
+   * - ``lookup_*``
+     - out/in
+     - 
+     - granule list lookup in the queue manager
+   * - ``header_read_enable``, ``header_read_address``
+     - out
+     - 1, 7
+     - header store read, taken on this edge
+   * - ``header_read_data``
+     - in
+     - 128
+     - data of the header read on the last edge
+   * - ``phase``
+     - in
+     - 1
+     - the half in its read phase is ``1 - phase``
+   * - ``payload_read_enable``, ``payload_read_address``
+     - out
+     - 1, 6
+     - granule read from the half in its read phase, taken on this edge
+   * - ``payload_read_data``
+     - in
+     - 512
+     - data of the granule read on the last edge
+   * - ``slot_release_*``, ``granule_release_*``
+     - out
+     - 
+     - to the queue manager, registered pulses
+   * - ``packer_credit_return``
+     - out
+     - 2
+     - to the scheduler
+   * - ``packer_busy``
+     - out
+     - 1
+     - a slot is in use, or a chunk, flit or beat is in progress
+   * - ``alloc_valid``, ``alloc_tag``, ``alloc_function``,
+       ``alloc_remaining``, ``alloc_lower_address``, ``alloc_fabric_tag``
+     - out
+     - 1, 10, 3, 13, 7, 10
+     - registered pulse to the tracker bank ``alloc_tag[1:0]``
+   * - ``lnk_flit_*``
+     - in/out
+     - 
+     - the ports of the interface note
+   * - ``wake``
+     - out
+     - 1
+     - 
+
+tracker_bank
+~~~~~~~~~~~~
+
+Parameter ``BANK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_mode``
+     - in
+     - 1
+     - to the SRAM wrapper
+   * - ``alloc_valid``, ``alloc_index``, ``alloc_function``,
+       ``alloc_remaining``, ``alloc_lower_address``, ``alloc_fabric_tag``
+     - in
+     - 1, 8, 3, 13, 7, 10
+     - an allocation for this bank, taken into the allocation register
+   * - ``alloc_waiting``
+     - out
+     - 1
+     - registered; the allocation register is full
+   * - ``alloc_written``
+     - out
+     - 1
+     - registered pulse; the allocation was written on the last edge
+   * - ``issue_valid``, ``issue_forward``, ``issue_index``,
+       ``issue_with_data``, ``issue_length``, ``issue_status_ok``,
+       ``issue_lower_address``
+     - in
+     - 1, 1, 8, 1, 10, 1, 7
+     - the merge's issue register; read on this edge unless forwarded
+   * - ``result_valid``, ``result_discard``, ``result_last``,
+       ``result_error``, ``result_function``, ``result_fabric_tag``,
+       ``result_events``
+     - out
+     - 1, 1, 1, 1, 3, 10, 4
+     - the update register, one cycle after the read edge; events are
+       unexpected, parity, status and lower address
+   * - ``sweep_done``
+     - out
+     - 1
+     - registered; the sweep has finished since the last reset
+   * - ``wake_in``
+     - in
+     - 1
+     - the top's term for issues and allocations coming to this bank
+   * - ``wake``
+     - out
+     - 1
+     - 
+
+completion_merge
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``lnk_rxc_*``, ``fab_rxc_*``
+     - in/out
+     - 
+     - the ports of the interface note
+   * - ``running``
+     - in
+     - 1
+     - 
+   * - ``issue_valid``
+     - out
+     - 4
+     - one-hot bank of the issue register
+   * - ``issue_forward``, ``issue_index``, ``issue_with_data``,
+       ``issue_length``, ``issue_status_ok``, ``issue_lower_address``
+     - out
+     - 
+     - shared by the banks
+   * - ``alloc_waiting``
+     - in
+     - 4
+     - no read is issued to a bank with an allocation waiting
+   * - ``result_*``
+     - in
+     - 
+     - from each bank
+   * - ``release_valid``, ``release_tag``
+     - out
+     - 1, 10
+     - registered; to the tag allocator
+   * - ``release_soon``
+     - out
+     - 1
+     - a completion is in flight
+   * - ``bank_wake``
+     - out
+     - 4
+     - the skid head will issue to bank ``b``
+   * - ``error_events``, ``error_tag``
+     - out
+     - 4, 10
+     - registered pulses and the tag of the last discarded completion
+
+config_sync and apb_registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_registers`` gives ``config_sync`` the 128 weight bits and takes from
+it ``image_current`` and a snapshot (a one-cycle ``snapshot_valid`` with
+``running``, ``tags_in_use``, five event bits and ``error_tag``), all in the
+``clk_apb`` domain. On the core side ``config_sync`` gives ``weights``,
+``image_loaded`` (an image has loaded since the core reset) and
+``image_load_soon``, and takes ``running``, ``tags_in_use``, the event
+pulses and ``error_tag``, which it accumulates until the next snapshot.
