@@ -277,7 +277,8 @@ can be 1, and it depends only on the ingress register.
 
 When the first beat of a TLP is taken, the queue manager allocates the
 queue's tail entry and claims the TLP's granules. In the next cycle it
-writes the header, and sends the enqueue event to the scheduler with the
+writes the header and, from the ingress register, presents the enqueue
+event that the scheduler takes on the same edge, with the
 queue, the slot, the data credits the TLP needs (``ceil(length / 4)``, 0
 without payload), and the RO and IDO bits. An entry is complete when all its
 granules are written. A TLP without payload is complete when its header is
@@ -763,7 +764,9 @@ queue_manager
        ``enqueue_credits``, ``enqueue_ro``, ``enqueue_ido``
      - out
      - 1, 5, 2, 5, 1, 1
-     - registered; a new entry, held for one cycle
+     - decoded from the ingress register in the cycle after the first
+       beat's transfer; the scheduler takes the entry on the edge that
+       writes the header (edge 1)
    * - ``entry_complete``
      - out
      - 4Q
@@ -1066,10 +1069,68 @@ completion_merge
 config_sync and apb_registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``apb_registers`` gives ``config_sync`` the 128 weight bits and takes from
-it ``image_current`` and a snapshot (a one-cycle ``snapshot_valid`` with
-``running``, ``tags_in_use``, five event bits and ``error_tag``), all in the
-``clk_apb`` domain. On the core side ``config_sync`` gives ``weights``,
-``image_loaded`` (an image has loaded since the core reset) and
-``image_load_soon``, and takes ``running``, ``tags_in_use``, the event
-pulses and ``error_tag``, which it accumulates until the next snapshot.
+Both take a parameter ``WEIGHT_BITS`` (``4 * Q``). Event bit order
+everywhere is that of the ``ERROR`` register: [0] unexpected completion,
+[1] tracker parity, [2] completion status, [3] lower address, [4] fabric
+protocol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Unit
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clock``, ``core_reset``
+     - config_sync
+     - in
+     - 1, 1
+     - ungated core clock and the top's reset register
+   * - ``apb_clock``, ``apb_presetn``
+     - config_sync
+     - in
+     - 1, 1
+     - APB root clock and reset
+   * - ``apb_weights``
+     - config_sync
+     - in
+     - WEIGHT_BITS
+     - the weight registers (APB domain)
+   * - ``image_current``
+     - config_sync
+     - out
+     - 1
+     - APB domain, for ``STATUS``
+   * - ``snapshot_valid``, ``snapshot_running``, ``snapshot_tags_in_use``,
+       ``snapshot_events``, ``snapshot_error_tag``
+     - config_sync
+     - out
+     - 1, 1, 11, 5, 10
+     - APB domain; one-cycle pulse with the snapshot's fields
+   * - ``weights``, ``image_loaded``, ``image_load_soon``
+     - config_sync
+     - out
+     - WEIGHT_BITS, 1, 1
+     - core domain
+   * - ``running``, ``tags_in_use``, ``events``, ``error_tag``
+     - config_sync
+     - in
+     - 1, 11, 5, 10
+     - core domain; ``events`` are pulses accumulated until a snapshot
+       takes them, ``error_tag`` is valid with an event in bits [1:0]
+   * - ``clk``, ``apb_presetn``, ``apb_*``
+     - apb_registers
+     - in/out
+     - 
+     - APB root clock, reset and the APB port
+   * - ``weights``
+     - apb_registers
+     - out
+     - WEIGHT_BITS
+     - to ``config_sync``'s ``apb_weights``
+   * - ``image_current``, ``snapshot_*``
+     - apb_registers
+     - in
+     - 
+     - from ``config_sync``

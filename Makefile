@@ -1,0 +1,37 @@
+# Hiiaka-VCS build. `make ci` is the landing test; `make signoff` rebuilds everything.
+
+SHELL        := /bin/bash
+BUILD        := build
+THREADS      ?= 8
+SIGNOFF      := signoff run signoff/hiiaka_vcs.toml
+export TMPDIR := /tmp
+
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint bench mutants ci clean
+
+all: place
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    --top-module hiiaka_vcs $(RTL_FILES) macros/*.v sim/kit_cells.v
+
+# Bench on the RTL, through the sign-off tool
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
+
+# Murphi models (outside CI)
+-include model/murphi/model.mk
+
+# Physical flow
+include flow/flow.mk
+
+ci:
+	bash scripts/ci_tests.sh
+
+clean:
+	rm -rf $(BUILD)/*

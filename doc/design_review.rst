@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each fault below was shown with a failing
+case and the plan was changed. A second reading of the plan added the cases
+R1 to R6. The last column names the bench test (run and case label, printed
+by the bench when it runs) or the flow run that covers the fault. Rows marked
+"to come" are covered by work that is not yet in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Four completions of one tag in consecutive cycles: the third read
+       and the first write-back meet on the single tracker port and the
+       byte count goes stale. Tags 0 and 4 two cycles apart clash the same
+       way.
+     - high
+     - A completion of the same tag forwards the update register instead of
+       reading. Other reads wait for an edge with no write-back in the bank.
+       The ``lnk_rxc`` skid buffer absorbs the waits.
+     - bench ``test=completions``, case O1
+   * - O2
+     - A long multi-completion stream keeps one bank busy while two
+       allocations to that bank arrive, and the one-entry buffer loses one.
+     - high
+     - Allocation writes go ahead of completion reads. A request is eligible
+       only while its tag's bank has no allocation waiting.
+     - bench ``test=tags``, case O2
+   * - O3
+     - A credit burst lets sixteen posted writes be picked at one per cycle
+       while their payload leaves at 64 bytes per cycle, so the packer
+       overflows. Link backpressure does the same.
+     - high
+     - Packer credits, one per slot, debited at the pick and checked a cycle
+       early with the conservative rule.
+     - bench ``test=credits``, case O3; ``test=backpressure``; pick pipeline
+       model
+   * - O4
+     - Ordering held per function lets function 1's completion pass
+       function 0's older posted write.
+     - high
+     - Port-wide ordering with per-entry masks of older posted slots,
+       relaxed by RO and IDO as the PCIe ordering table allows.
+     - bench ``test=ordering``, case O4; ordering model
+   * - O5
+     - Whole-row payload allocation gives 32 bytes per cycle and 0.5 picks
+       per cycle for 64-byte TLPs.
+     - medium
+     - Two 512-bit halves in opposite phases with 64-byte granules.
+     - bench ``test=workload`` figures
+   * - L1
+     - A read waits on NP credits while posted picks wrap its 3-bit snapshot
+       count, so it waits for ever.
+     - high
+     - Per-entry masks of older posted slots, which only lose bits.
+     - bench ``test=credits``, case L1; both models
+   * - L2
+     - Core reset alone with the link up: counters restart with no new
+       ``init``, and late completions match reused tags.
+     - high
+     - ``rst_core_n`` also resets the link layer (integration notes).
+       Second beats obey ``fab_tx_ready``.
+     - bench ``test=reset_core``, case L2
+   * - L3
+     - Region gates closed during a synchronous reset leave an idle region
+       unreset.
+     - high
+     - Each region's reset is ORed into its enable register.
+     - bench ``test=reset_core``, case L3; four-state reset simulation (to
+       come)
+   * - L4
+     - A completion for a free tag reads an uninitialized bank word and
+       releases the tag twice.
+     - high
+     - Banks swept to zero after every core reset. A zero remaining count
+       marks a free entry, and such a completion is discarded and logged.
+       SRAMs are disabled in scan mode.
+     - bench ``test=completions``, case L4
+   * - L5
+     - Weight 0 on a posted queue with entries blocks its function's later
+       requests for ever.
+     - medium
+     - Weight 0 only closes the ready bit. Queued entries drain in reload
+       rounds.
+     - bench ``test=config``, case L5
+   * - B1
+     - A 16.5 um payload channel needs 98% of its vertical tracks.
+     - critical
+     - Payload channels of at least 32 um with soft blockages.
+     - first placement and global route, channel overflow in the runs (to
+       come for global route)
+   * - B2
+     - Ungated port registers arrive 37 ps before the mean of the gated
+       ones, outside the port-register rule.
+     - high
+     - 25 ps budget against the mean at SS and FF, with ungated branches
+       padded by one gate delay.
+     - clock trunk report and sign-off clock checks (to come)
+   * - B3
+     - The 28 um logic band under the payload macros rests on 2.6% of area
+       margin.
+     - high
+     - Outline from the trial netlist at 54%. The packer moves beside the
+       payload macros if the band falls below 28 um.
+     - trial floorplan and placement, band height in the runs
+   * - B4
+     - The pin-to-tap budget of 160 ps is about 45 ps short.
+     - medium
+     - Budgets of 205, 40 and 105 ps, gate clones per leaf, SLVT trunk
+       buffers.
+     - clock trunk report at SS (to come)
+   * - R1
+     - A younger posted TLP with IDO is picked first and the count-based
+       plan lets a read pass an older posted write.
+     - high
+     - Masks of older posted slots cleared by slot, which replace the counts.
+     - bench ``test=ordering``, case R1; ordering model
+   * - R2
+     - A second beat is refused for ever once its first beat took the last
+       reserved granules, or after weight 0 is written between the beats.
+     - high
+     - Between the beats the pending queue's ready bit depends only on the
+       ingress register.
+     - bench ``test=config``, case R2
+   * - R3
+     - Small TLPs starve a 256-byte TLP of partner credits for ever.
+     - high
+     - Credit hold for the queue the rotation reached.
+     - bench ``test=credits``, case R3; pick pipeline model
+   * - R4
+     - Infinite credits can't be expressed and read as none.
+     - high
+     - Infinite flags with ``init``.
+     - bench ``test=credits``, case R4
+   * - R5
+     - Posted TLPs of different functions are picked only every second
+       cycle.
+     - medium
+     - The one-blocker ordering bypass in the pick cycle.
+     - bench ``test=workload``, case R5
+   * - R6
+     - A core reset between the two beats leaves an orphan second beat.
+     - medium
+     - After a core reset each queue discards beats with ``first`` = 0.
+     - bench ``test=reset_core``, case R6

@@ -1,0 +1,198 @@
+// Weight image to the core clock and status snapshot back to the APB clock.
+module config_sync #(
+    parameter WEIGHT_BITS = 128
+) (
+    // CORE SIDE
+    input  wire                   core_clock,
+    input  wire                   core_reset,
+    output reg  [WEIGHT_BITS-1:0] weights,
+    output reg                    image_loaded,
+    output wire                   image_load_soon,
+    input  wire                   running,
+    input  wire [10:0]            tags_in_use,
+    input  wire [4:0]             events,
+    input  wire [9:0]             error_tag,
+
+    // APB SIDE
+    input  wire                   apb_clock,
+    input  wire                   apb_presetn,
+    input  wire [WEIGHT_BITS-1:0] apb_weights,
+    output reg                    image_current,
+    output wire                   snapshot_valid,
+    output wire                   snapshot_running,
+    output wire [10:0]            snapshot_tags_in_use,
+    output wire [4:0]             snapshot_events,
+    output wire [9:0]             snapshot_error_tag
+);
+
+    // Both handshakes are started from the APB side. The core side only
+    // follows the synchronized requests and has no reset on them, so a core
+    // reset never withdraws a request that is still crossing. The image and
+    // the held snapshot have no reset for the same reason.
+
+    // SYNCHRONIZERS
+    reg  image_request;
+    reg  snapshot_request;
+    reg  image_taken;
+    reg  snapshot_taken;
+    wire image_request_core;
+    wire snapshot_request_core;
+    wire image_acknowledge;
+    wire snapshot_acknowledge;
+
+    sync_cell u_image_request_sync (
+        .clk (core_clock),
+        .d   (image_request),
+        .q   (image_request_core)
+    );
+
+    sync_cell u_snapshot_request_sync (
+        .clk (core_clock),
+        .d   (snapshot_request),
+        .q   (snapshot_request_core)
+    );
+
+    sync_cell u_image_acknowledge_sync (
+        .clk (apb_clock),
+        .d   (image_taken),
+        .q   (image_acknowledge)
+    );
+
+    sync_cell u_snapshot_acknowledge_sync (
+        .clk (apb_clock),
+        .d   (snapshot_taken),
+        .q   (snapshot_acknowledge)
+    );
+
+    // APB SIDE SETTLING
+    // An APB reset can cut a request short while the core still sees it.
+    // Both requests are held at 0 through the reset and until both
+    // acknowledges have read 0 for four cycles, and only then does a new
+    // handshake start. Four APB cycles cover the core's reaction because
+    // clk_core is the faster clock.
+    reg [1:0] settle_count;
+    reg       settled;
+
+    wire acknowledges_low = ~image_acknowledge & ~snapshot_acknowledge;
+
+    always @(posedge apb_clock) begin
+        if (!apb_presetn) begin
+            settle_count <= 2'd0;
+            settled      <= 1'b0;
+        end else if (!settled) begin
+            settle_count <= acknowledges_low ? settle_count + 2'd1 : 2'd0;
+            settled      <= acknowledges_low & (settle_count == 2'd3);
+        end
+    end
+
+    // IMAGE, APB SIDE
+    reg [WEIGHT_BITS-1:0] image;
+    reg                   image_sent;           // an image has gone out since reset
+    reg                   acknowledged_equal;   // last acknowledged image matched the registers
+
+    wire image_start = settled & (image_request == image_acknowledge);
+    wire image_equal = (image == apb_weights);
+
+    always @(posedge apb_clock) begin
+        if (!apb_presetn) begin
+            image_request      <= 1'b0;
+            image_sent         <= 1'b0;
+            acknowledged_equal <= 1'b0;
+            image_current      <= 1'b0;
+        end else if (image_start) begin
+            image_request      <= ~image_request;
+            image_sent         <= 1'b1;
+            acknowledged_equal <= image_sent & image_equal;
+            image_current      <= image_sent & image_equal;
+        end else begin
+            image_current      <= acknowledged_equal & image_equal;
+        end
+    end
+
+    always @(posedge apb_clock) begin
+        if (apb_presetn & image_start)
+            image <= apb_weights;
+    end
+
+    // IMAGE, CORE SIDE
+    // A request seen during a core reset is acknowledged without a load, and
+    // the next image arrives one handshake later.
+    wire image_toggle = (image_request_core != image_taken);
+
+    assign image_load_soon = image_toggle & ~core_reset;
+
+    always @(posedge core_clock) begin
+        image_taken <= image_request_core;
+    end
+
+    always @(posedge core_clock) begin
+        if (core_reset) begin
+            image_loaded <= 1'b0;
+            weights      <= {(WEIGHT_BITS/4){4'h1}};
+        end else if (image_load_soon) begin
+            image_loaded <= 1'b1;
+            weights      <= image;
+        end
+    end
+
+    // SNAPSHOT, CORE SIDE
+    reg [4:0]  pending_events;
+    reg [9:0]  pending_tag;
+    reg        held_running;
+    reg [10:0] held_tags_in_use;
+    reg [4:0]  held_events;
+    reg [9:0]  held_tag;
+
+    wire capture    = (snapshot_request_core != snapshot_taken);
+    wire tag_logged = events[0] | events[1];
+
+    always @(posedge core_clock) begin
+        snapshot_taken <= snapshot_request_core;
+    end
+
+    always @(posedge core_clock) begin
+        if (core_reset) begin
+            pending_events <= 5'd0;
+            pending_tag    <= 10'd0;
+        end else begin
+            pending_events <= capture ? 5'd0 : (pending_events | events);
+            if (tag_logged)
+                pending_tag <= error_tag;
+        end
+    end
+
+    always @(posedge core_clock) begin
+        if (capture) begin
+            held_running     <= running;
+            held_tags_in_use <= tags_in_use;
+            held_events      <= pending_events | events;
+            held_tag         <= tag_logged ? error_tag : pending_tag;
+        end
+    end
+
+    // SNAPSHOT, APB SIDE
+    // The held snapshot is read in the cycle its acknowledge arrives, and the
+    // next request goes out on the same edge. The first acknowledge after
+    // reset only starts the first request.
+    reg snapshot_sent;
+
+    wire snapshot_acknowledged = settled & (snapshot_request == snapshot_acknowledge);
+
+    assign snapshot_valid = snapshot_acknowledged & snapshot_sent;
+
+    always @(posedge apb_clock) begin
+        if (!apb_presetn) begin
+            snapshot_request <= 1'b0;
+            snapshot_sent    <= 1'b0;
+        end else if (snapshot_acknowledged) begin
+            snapshot_request <= ~snapshot_request;
+            snapshot_sent    <= 1'b1;
+        end
+    end
+
+    assign snapshot_running     = held_running;
+    assign snapshot_tags_in_use = held_tags_in_use;
+    assign snapshot_events      = held_events;
+    assign snapshot_error_tag   = held_tag;
+
+endmodule

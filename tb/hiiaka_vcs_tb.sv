@@ -1,0 +1,1933 @@
+`timescale 1ns/1ps
+
+module hiiaka_vcs_tb;
+  import hiiaka_vcs_model_pkg::*;
+
+  // CLOCKS AND RESETS
+
+  real period_ns = 1.25;
+  logic clk_core = 0;
+  logic clk_apb = 0;
+  logic scan_clk = 0;
+  logic rst_core_n = 0;
+  logic apb_presetn = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial forever #5.0 clk_apb = ~clk_apb;
+
+  // DEVICE UNDER TEST
+
+  logic fab_tx_valid = 0;
+  wire [31:0] fab_tx_ready;
+  logic [2:0] fab_tx_function = '0;
+  logic [1:0] fab_tx_channel = '0;
+  logic fab_tx_first = 0;
+  logic fab_tx_last = 0;
+  logic [127:0] fab_tx_header = '0;
+  logic [1023:0] fab_tx_data = '0;
+
+  wire fab_rxc_valid;
+  logic fab_rxc_ready = 0;
+  wire [2:0] fab_rxc_function;
+  wire [127:0] fab_rxc_header;
+  wire fab_rxc_last;
+  wire fab_rxc_error;
+
+  wire lnk_flit_valid;
+  logic lnk_flit_ready = 0;
+  wire lnk_flit_second;
+  wire [943:0] lnk_flit_data;
+
+  logic lnk_rxc_valid = 0;
+  wire lnk_rxc_ready;
+  logic [127:0] lnk_rxc_header = '0;
+
+  logic lnk_fc_valid = 0;
+  logic lnk_fc_init = 0;
+  logic [1:0] lnk_fc_channel = '0;
+  logic [11:0] lnk_fc_header = '0;
+  logic [15:0] lnk_fc_data = '0;
+  logic lnk_fc_header_infinite = 0;
+  logic lnk_fc_data_infinite = 0;
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  hiiaka_vcs dut (
+    .clk_core(clk_core), .clk_apb(clk_apb), .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n), .apb_presetn(apb_presetn),
+    .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
+    .fab_tx_valid(fab_tx_valid), .fab_tx_ready(fab_tx_ready),
+    .fab_tx_function(fab_tx_function), .fab_tx_channel(fab_tx_channel),
+    .fab_tx_first(fab_tx_first), .fab_tx_last(fab_tx_last),
+    .fab_tx_header(fab_tx_header), .fab_tx_data(fab_tx_data),
+    .fab_rxc_valid(fab_rxc_valid), .fab_rxc_ready(fab_rxc_ready),
+    .fab_rxc_function(fab_rxc_function), .fab_rxc_header(fab_rxc_header),
+    .fab_rxc_last(fab_rxc_last), .fab_rxc_error(fab_rxc_error),
+    .lnk_flit_valid(lnk_flit_valid), .lnk_flit_ready(lnk_flit_ready),
+    .lnk_flit_second(lnk_flit_second), .lnk_flit_data(lnk_flit_data),
+    .lnk_rxc_valid(lnk_rxc_valid), .lnk_rxc_ready(lnk_rxc_ready),
+    .lnk_rxc_header(lnk_rxc_header),
+    .lnk_fc_valid(lnk_fc_valid), .lnk_fc_init(lnk_fc_init), .lnk_fc_channel(lnk_fc_channel),
+    .lnk_fc_header(lnk_fc_header), .lnk_fc_data(lnk_fc_data),
+    .lnk_fc_header_infinite(lnk_fc_header_infinite), .lnk_fc_data_infinite(lnk_fc_data_infinite),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
+  );
+
+  // BENCH STATE
+
+  localparam int SWEEP_EDGES = 256;
+  localparam int RESET_SETTLE = 8;
+  localparam int WEIGHT_SETTLE = 300;
+
+  localparam bit [11:0] ADDRESS_ID = 12'h000;
+  localparam bit [11:0] ADDRESS_WEIGHT0 = 12'h010;
+  localparam bit [11:0] ADDRESS_WEIGHT1 = 12'h014;
+  localparam bit [11:0] ADDRESS_STATUS = 12'h020;
+  localparam bit [11:0] ADDRESS_ERROR = 12'h024;
+  localparam bit [11:0] ADDRESS_ERROR_TAG = 12'h028;
+  localparam bit [31:0] ID_VALUE = 32'h4856_0100;
+
+  hiiaka_vcs_model model;
+  string test_name = "none";
+  string case_name = "";
+  int seed = 1;
+  longint edge_now;
+  longint edge_limit = 20000;
+  event step_done;
+
+  // core reset windows
+  bit core_in_reset = 1;
+  longint reset_edge = 0;
+  longint release_edge = 0;
+  bit quiet_reported;
+
+  // fabric
+  tlp fabric_list[$];
+  int blind_percent;
+  tlp offer;
+  bit offer_force;
+  longint offer_since;
+  tlp second_tlp;
+  bit second_due;
+  bit hold_second;
+  int open_queue = -1;
+  longint open_edge;
+  int weight_of[QUEUES];
+  longint weight_zero_edge[QUEUES];
+  bit [31:0] weight_register[4];
+  int serial_next = 1;
+  int last_offer_queue = -1;
+
+  // traffic generators
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_ROTATE = 1;                   // one TLP per cycle over traffic_queues in turn
+  localparam int TRAFFIC_RANDOM = 2;                   // random mix over traffic_queues
+  int traffic_mode;
+  int traffic_left;
+  int traffic_queues[$];
+  int traffic_pointer;
+  int traffic_payload = 16;
+  bit traffic_relaxed;
+  bit traffic_id_based;
+  int traffic_max_payload = 64;
+  int traffic_order_percent = 30;
+  int traffic_read_max = 16;
+
+  // link flit side
+  int flit_ready_percent = 100;
+  longint flit_low_until = -1;
+  bit flit_beat_expected;                          // 1: the next beat must be a second beat
+  bit flit_in_tlp;
+  int flit_tlp_size;
+  bit [31:0] flit_dws[$];
+  longint flit_first_edge;
+  int flit_first_position;
+  bit flit_nop_fill;
+  bit [31:0] flit_dw29_low;
+  longint flit_first_edge_29;
+  bit flit_prev_valid;
+  bit flit_prev_taken;
+  bit flit_prev_second;
+  bit [943:0] flit_prev_data;
+  bit expect_quiet_outputs;
+
+  // link credits
+  typedef struct {
+    bit init;
+    int channel;
+    int header;
+    int data;
+    bit header_infinite;
+    bit data_infinite;
+  } fc_message_t;
+
+  typedef struct {
+    longint due;
+    int channel;
+    int header;
+    int data;
+  } fc_return_t;
+
+  fc_message_t fc_list[$];
+  fc_return_t fc_returns[$];
+  fc_message_t fc_config[CHANNELS];
+  bit fc_withhold[CHANNELS];
+  int withheld_header[CHANNELS];
+  int withheld_data[CHANNELS];
+  int fc_delay_min = 4;
+  int fc_delay_max = 12;
+
+  // link completions
+  class completion_stream;
+    bit [127:0] pieces[$];
+    longint due;
+    int tag;
+    tlp request;
+  endclass
+
+  typedef struct {
+    bit [127:0] header;
+    longint not_before;
+  } rxc_entry_t;
+
+  completion_stream streams[$];
+  completion_stream held_streams[$];
+  rxc_entry_t rxc_directed[$];
+  bit cpl_hold;
+  bit rxc_offered;
+  int cpl_split_max = 1;
+  int cpl_delay_min = 4;
+  int cpl_delay_max = 16;
+  int cpl_error_percent;
+  int fab_rxc_ready_percent = 100;
+  longint rxc_low_until = -1;
+  bit rxc_ready_fell;
+  int completion_latency_max = -1;
+  bit measure_completions;
+
+  // measurements
+  bit measure_pick_to_flit;
+  int pick_to_flit_max = -1;
+  bit record_window;
+  longint window_emit_edge[$];
+  int window_emit_position[$];
+  int window_emit_bytes[$];
+  longint window_take_edge[$];
+  int window_take_bytes[$];
+
+  // FAILURE AND FINISH
+
+  function automatic void fail(string message);
+    model.fail(message);
+    if (model.error_count >= model.error_limit) begin
+      $display("BENCH FAIL %s: too many errors", test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void start_case(string name);
+    case_name = name;
+    $display("CASE %s at edge %0d", name, edge_now);
+  endfunction
+
+  task automatic finish_run();
+    wait_cycles(4);
+    $display("SUMMARY %s: %0d taken, %0d sent, %0d completions in, %0d out, %0d discarded, peak tags %0d, %0d edges",
+             test_name, model.take_count, model.emit_count, model.completions_in,
+             model.completions_out, model.discarded, model.tags_outstanding_peak, edge_now);
+    if (model.error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, model.error_count);
+    $finish;
+  endtask
+
+  initial begin
+    #1ms;
+    $display("BENCH FAIL watchdog: simulation time exhausted in %s", test_name);
+    $finish;
+  end
+
+  // TLP FACTORY
+
+  function automatic bit [31:0] random_word();
+    return $urandom();
+  endfunction
+
+  // With payload_dws 0 the TLP has no payload. It is then a read of read_dws
+  // on the tagged channels, a message on posted and a Cpl on completions.
+  function automatic tlp make_tlp(int function_number, int channel, int payload_dws,
+                                  bit four_dw = 0, bit relaxed = 0, bit id_based = 0,
+                                  int read_dws = 1);
+    tlp t = new();
+    bit [7:0] kind;
+    bit [31:0] word;
+    t.function_number = function_number;
+    t.channel = channel;
+    t.serial = serial_next;
+    serial_next = (serial_next % 65535) + 1;
+    for (int i = 0; i < 4; i++) t.header[32*i +: 32] = random_word();
+    case (channel)
+      POSTED:     kind = payload_dws > 0 ? (four_dw ? 8'h60 : 8'h40) : 8'h30;
+      NON_POSTED: kind = payload_dws > 0 ? (four_dw ? 8'h7B : 8'h5B) : (four_dw ? 8'h20 : 8'h04);
+      COMPLETION: kind = payload_dws > 0 ? 8'h4A : 8'h0A;
+      default:    kind = payload_dws > 0 ? (four_dw ? 8'h60 : 8'h40) : 8'h20;
+    endcase
+    word = t.header[31:0];
+    word[31:24] = kind;
+    word[18] = id_based;
+    word[13] = relaxed;
+    if (payload_dws > 0) word[9:0] = 10'(payload_dws);
+    else if (channel == NON_POSTED || channel == UNORDERED) word[9:0] = 10'(read_dws);
+    else word[9:0] = 10'd0;
+    t.header[31:0] = word;
+    t.header[63:48] = 16'(t.serial);
+    for (int i = 0; i < payload_dws; i++) t.payload.push_back(random_word());
+    for (int i = 0; i < 32; i++) t.junk[32*i +: 32] = random_word();
+    return t;
+  endfunction
+
+  function automatic tlp random_tlp(int q);
+    int function_number = q / 4;
+    int channel = q % 4;
+    int payload_dws;
+    int read_dws = 1;
+    bit four_dw = $urandom_range(1, 0);
+    bit relaxed = $urandom_range(99, 0) < traffic_order_percent;
+    bit id_based = $urandom_range(99, 0) < traffic_order_percent;
+    case ($urandom_range(9, 0))
+      0, 1:    payload_dws = 0;
+      2:       payload_dws = $urandom_range(traffic_max_payload, 33 < traffic_max_payload ? 33 : 1);
+      3:       payload_dws = traffic_max_payload < 16 ? traffic_max_payload : 16;
+      default: payload_dws = $urandom_range(traffic_max_payload < 32 ? traffic_max_payload : 32, 1);
+    endcase
+    if (payload_dws == 0 && (channel == NON_POSTED || channel == UNORDERED)) begin
+      four_dw = channel == UNORDERED ? 1 : four_dw;
+      read_dws = four_dw ? $urandom_range(traffic_read_max, 1) : 1;
+      if (four_dw) four_dw = 1;
+    end
+    if (payload_dws == 0 && channel == POSTED) four_dw = 1;
+    if (channel == COMPLETION) four_dw = 0;
+    return make_tlp(function_number, channel, payload_dws, four_dw, relaxed, id_based, read_dws);
+  endfunction
+
+  // QUEUE SETS
+
+  function automatic void use_queues(int channel_mask, int function_mask = 8'hff);
+    traffic_queues.delete();
+    for (int q = 0; q < QUEUES; q++)
+      if (channel_mask[q % 4] && function_mask[q / 4]) traffic_queues.push_back(q);
+    traffic_pointer = 0;
+  endfunction
+
+  // CYCLE ENGINE
+
+  function automatic bit outputs_void();
+    return core_in_reset && edge_now < reset_edge + RESET_SETTLE;
+  endfunction
+
+  function automatic bit outputs_quiet();
+    if (core_in_reset) return edge_now >= reset_edge + RESET_SETTLE;
+    return edge_now < release_edge + SWEEP_EDGES;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (model != null) begin
+      core_step();
+      ->step_done;
+    end
+  end
+
+  // Each step runs between two rising edges. It drives the inputs for the
+  // coming edge and then scores the transfers of that edge, because the
+  // registered outputs already hold their values for it.
+  function automatic void core_step();
+    bit void_window = outputs_void();
+    bit quiet = outputs_quiet();
+    model.now = edge_now;
+
+    if (edge_now > edge_limit) begin
+      $display("BENCH FAIL watchdog: %s ran past edge %0d", test_name, edge_limit);
+      $finish;
+    end
+
+    // INPUTS FOR THIS EDGE
+    drive_fabric();
+    drive_flit_ready();
+    drive_completions();
+    drive_credits();
+    drive_north_ready();
+
+    // quiet ports in reset and sweep
+    if (quiet && !quiet_reported &&
+        (fab_tx_ready != 0 || lnk_rxc_ready || lnk_flit_valid || fab_rxc_valid)) begin
+      fail($sformatf("outputs active during reset or sweep: fab_tx_ready %08h lnk_rxc_ready %0d lnk_flit_valid %0d fab_rxc_valid %0d",
+                     fab_tx_ready, lnk_rxc_ready, lnk_flit_valid, fab_rxc_valid));
+      quiet_reported = 1;
+    end
+    if (expect_quiet_outputs && (lnk_flit_valid || fab_rxc_valid))
+      fail("lnk_flit_valid or fab_rxc_valid raised with nothing to send");
+
+    // TRANSFERS
+    if (fab_tx_valid && fab_tx_ready[4 * fab_tx_function + fab_tx_channel]) fabric_taken(void_window || quiet);
+    if (lnk_flit_valid && lnk_flit_ready && !void_window) flit_beat();
+    if (lnk_rxc_valid && lnk_rxc_ready) completion_taken(void_window || quiet);
+    if (fab_rxc_valid && fab_rxc_ready && !void_window) north_taken();
+    if (lnk_fc_valid) credit_taken();
+
+    if (!void_window && !quiet) check_ready_bits();
+    check_flit_stability(void_window);
+    edge_now++;
+  endfunction
+
+  // FABRIC DRIVER
+
+  function automatic void fabric_taken(bit lost);
+    tlp t = offer;
+    bit first = fab_tx_first;
+    bit last = fab_tx_last;
+    tlp done;
+    if (!lost) begin
+      done = model.take_beat(t, first, last, fab_tx_data, edge_now);
+      if (first && record_window) begin
+        window_take_edge.push_back(edge_now);
+        window_take_bytes.push_back(4 * t.payload_dws());
+      end
+    end
+    if (open_queue >= 0 && !first) open_queue = -1;
+    if (first && !last) begin
+      open_queue = t.queue();
+      open_edge = edge_now;
+      second_tlp = t;
+      second_due = 1;
+    end
+    last_offer_queue = t.queue();
+    offer = null;
+  endfunction
+
+  function automatic void present(tlp t, int beat);
+    offer = t;
+    offer_since = edge_now;
+    fab_tx_valid = 1;
+    fab_tx_function = 3'(t.function_number);
+    fab_tx_channel = 2'(t.channel);
+    fab_tx_first = beat == 0;
+    fab_tx_last = beat == t.beats() - 1;
+    fab_tx_header = beat == 0 ? t.header : 128'(random_word());
+    fab_tx_data = t.beat_data(beat);
+  endfunction
+
+  function automatic bit queue_offerable(int q);
+    return fab_tx_ready[q] && weight_of[q] != 0 && q != last_offer_queue;
+  endfunction
+
+  function automatic void drive_fabric();
+    if (offer != null) begin
+      if (edge_now - offer_since > 3000 && !core_in_reset) begin
+        fail($sformatf("beat of %s waited 3000 cycles for fab_tx_ready", offer.describe()));
+        offer_since = edge_now;
+      end
+      return;
+    end
+    fab_tx_valid = 0;
+    if (core_in_reset && !offer_force) return;
+
+    if (second_due) begin
+      if (hold_second) return;
+      second_due = 0;
+      present(second_tlp, 1);
+      return;
+    end
+
+    if (fabric_list.size() > 0) begin
+      if (offer_force) begin
+        present(fabric_list.pop_front(), 0);
+        offer_force = 0;
+        return;
+      end
+      for (int i = 0; i < fabric_list.size() && i < 64; i++) begin
+        int q = fabric_list[i].queue();
+        bit earlier = 0;
+        for (int j = 0; j < i; j++) if (fabric_list[j].queue() == q) earlier = 1;
+        if (earlier || weight_of[q] == 0) continue;
+        if (fab_tx_ready[q] || (i == 0 && chance(blind_percent))) begin
+          tlp t = fabric_list[i];
+          fabric_list.delete(i);
+          present(t, 0);
+          return;
+        end
+      end
+    end
+
+    if (traffic_mode != TRAFFIC_NONE && traffic_left > 0 && traffic_queues.size() > 0) begin
+      for (int n = 0; n < traffic_queues.size(); n++) begin
+        int q;
+        if (traffic_mode == TRAFFIC_ROTATE) begin
+          q = traffic_queues[traffic_pointer];
+          traffic_pointer = (traffic_pointer + 1) % traffic_queues.size();
+        end else begin
+          q = traffic_queues[$urandom_range(traffic_queues.size() - 1, 0)];
+        end
+        if (!queue_offerable(q) && !(traffic_queues.size() == 1 && fab_tx_ready[q] && weight_of[q] != 0) &&
+            !(weight_of[q] != 0 && chance(blind_percent)))
+          continue;
+        traffic_left--;
+        if (traffic_mode == TRAFFIC_ROTATE) present(make_tlp(q / 4, q % 4, traffic_payload, 0, traffic_relaxed, traffic_id_based), 0);
+        else present(random_tlp(q), 0);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void check_ready_bits();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!fab_tx_ready[q]) continue;
+      if (open_queue >= 0 && q != open_queue && edge_now > open_edge)
+        fail($sformatf("fab_tx_ready[%0d] is 1 while queue %0d waits for a second beat", q, open_queue));
+      else if (weight_zero_edge[q] >= 0 && edge_now > weight_zero_edge[q] + WEIGHT_SETTLE && q != open_queue)
+        fail($sformatf("fab_tx_ready[%0d] is 1 although its weight has been 0 since edge %0d", q,
+                       weight_zero_edge[q]));
+    end
+  endfunction
+
+  // LINK FLIT PARSER
+
+  function automatic void flit_reset();
+    flit_beat_expected = 0;
+    flit_in_tlp = 0;
+    flit_dws.delete();
+    flit_nop_fill = 0;
+    flit_prev_valid = 0;
+  endfunction
+
+  function automatic void drive_flit_ready();
+    if (edge_now < flit_low_until) lnk_flit_ready = 0;
+    else lnk_flit_ready = chance(flit_ready_percent);
+  endfunction
+
+  function automatic void check_flit_stability(bit void_window);
+    if (!void_window && !core_in_reset && flit_prev_valid && !flit_prev_taken &&
+        (!lnk_flit_valid || lnk_flit_second != flit_prev_second || lnk_flit_data != flit_prev_data))
+      fail("lnk_flit beat changed or dropped before lnk_flit_ready took it");
+    flit_prev_valid = lnk_flit_valid && !void_window;
+    flit_prev_taken = lnk_flit_ready;
+    flit_prev_second = lnk_flit_second;
+    flit_prev_data = lnk_flit_data;
+  endfunction
+
+  function automatic void flit_beat();
+    if (lnk_flit_second != flit_beat_expected) begin
+      fail($sformatf("lnk_flit_second is %0d, expected %0d", lnk_flit_second, flit_beat_expected));
+      flit_beat_expected = lnk_flit_second;
+    end
+    if (!lnk_flit_second) begin
+      for (int k = 0; k < 29; k++) flit_dw(lnk_flit_data[32*k +: 32], k, edge_now);
+      flit_dw29_low = {16'b0, lnk_flit_data[943:928]};
+      flit_first_edge_29 = edge_now;
+    end else begin
+      flit_dw({lnk_flit_data[15:0], flit_dw29_low[15:0]}, 29, flit_first_edge_29);
+      for (int k = 30; k < 59; k++) flit_dw(lnk_flit_data[32*k - 944 +: 32], k, edge_now);
+    end
+    flit_beat_expected = !lnk_flit_second;
+  endfunction
+
+  function automatic void flit_dw(bit [31:0] word, int position, longint first_byte_edge);
+    if (position == 0) flit_nop_fill = 0;
+    if (flit_in_tlp) begin
+      flit_dws.push_back(word);
+    end else if (word == 0) begin
+      if (position == 0) fail("flit begun with a NOP");
+      flit_nop_fill = 1;
+      return;
+    end else begin
+      if (flit_nop_fill) fail($sformatf("TLP starts at DW %0d after NOP fill in the same flit", position));
+      flit_in_tlp = 1;
+      flit_dws.delete();
+      flit_dws.push_back(word);
+      flit_tlp_size = (word[29] ? 4 : 3) + (word[30] ? (word[9:0] == 0 ? 1024 : int'(word[9:0])) : 0);
+      flit_first_edge = first_byte_edge;
+      flit_first_position = position;
+    end
+    if (flit_dws.size() == flit_tlp_size) begin
+      flit_in_tlp = 0;
+      tlp_sent();
+    end
+  endfunction
+
+  function automatic void tlp_sent();
+    tlp t = model.emit(flit_dws, flit_first_edge);
+    if (t == null) return;
+    if (record_window) begin
+      window_emit_edge.push_back(flit_first_edge);
+      window_emit_position.push_back(flit_first_position);
+      window_emit_bytes.push_back(4 * t.payload_dws());
+    end
+    if (measure_pick_to_flit && t.beats() == 1 && t.payload_dws() <= 16) begin
+      int cycles = int'(flit_first_edge - t.take_edge) - 3;
+      $display("LATENCY pick_to_flit %0d for %s", cycles, t.describe());
+      if (cycles > pick_to_flit_max) pick_to_flit_max = cycles;
+    end
+    credit_return(t);
+    if (t.takes_tag()) new_stream(t, t.tag);
+  endfunction
+
+  // LINK CREDITS
+
+  function automatic void credit_return(tlp t);
+    fc_return_t r;
+    int c = t.channel;
+    r.channel = c;
+    r.header = fc_config[c].header_infinite ? 0 : 1;
+    r.data = fc_config[c].data_infinite ? 0 : t.data_credits();
+    if (r.header == 0 && r.data == 0) return;
+    if (fc_withhold[c]) begin
+      withheld_header[c] += r.header;
+      withheld_data[c] += r.data;
+      return;
+    end
+    r.due = edge_now + $urandom_range(fc_delay_max, fc_delay_min);
+    fc_returns.push_back(r);
+  endfunction
+
+  function automatic void credit_taken();
+    credit_grant g = new();
+    g.edge_taken = edge_now;
+    g.channel = lnk_fc_channel;
+    g.init = lnk_fc_init;
+    g.header = lnk_fc_header;
+    g.data = lnk_fc_data;
+    g.header_infinite = lnk_fc_header_infinite;
+    g.data_infinite = lnk_fc_data_infinite;
+    model.grant(g);
+  endfunction
+
+  function automatic void drive_credits();
+    fc_message_t m;
+    bit found = 0;
+    lnk_fc_valid = 0;
+    lnk_fc_init = 0;
+    lnk_fc_header_infinite = 0;
+    lnk_fc_data_infinite = 0;
+    if (core_in_reset) return;
+    if (fc_list.size() > 0) begin
+      m = fc_list.pop_front();
+      found = 1;
+    end else begin
+      for (int i = 0; i < fc_returns.size(); i++) begin
+        if (fc_returns[i].due > edge_now) continue;
+        m.init = 0;
+        m.channel = fc_returns[i].channel;
+        m.header = 0;
+        m.data = 0;
+        found = 1;
+        break;
+      end
+      if (found)
+        for (int i = 0; i < fc_returns.size(); i++) begin
+          if (fc_returns[i].due > edge_now || fc_returns[i].channel != m.channel) continue;
+          if (m.header + fc_returns[i].header > 4095 || m.data + fc_returns[i].data > 65535) break;
+          m.header += fc_returns[i].header;
+          m.data += fc_returns[i].data;
+          fc_returns.delete(i);
+          i--;
+        end
+    end
+    if (!found) return;
+    lnk_fc_valid = 1;
+    lnk_fc_init = m.init;
+    lnk_fc_channel = 2'(m.channel);
+    lnk_fc_header = 12'(m.header);
+    lnk_fc_data = 16'(m.data);
+    lnk_fc_header_infinite = m.init && m.header_infinite;
+    lnk_fc_data_infinite = m.init && m.data_infinite;
+  endfunction
+
+  function automatic void set_credits(int channel, int header, int data, bit header_infinite = 0,
+                                      bit data_infinite = 0);
+    fc_config[channel].init = 1;
+    fc_config[channel].channel = channel;
+    fc_config[channel].header = header;
+    fc_config[channel].data = data;
+    fc_config[channel].header_infinite = header_infinite;
+    fc_config[channel].data_infinite = data_infinite;
+  endfunction
+
+  function automatic void send_init(int channel);
+    fc_list.push_back(fc_config[channel]);
+  endfunction
+
+  function automatic void send_inits();
+    for (int c = 0; c < CHANNELS; c++) send_init(c);
+  endfunction
+
+  function automatic void send_return(int channel, int header, int data);
+    fc_message_t m;
+    m.init = 0;
+    m.channel = channel;
+    m.header = header;
+    m.data = data;
+    m.header_infinite = 0;
+    m.data_infinite = 0;
+    fc_list.push_back(m);
+  endfunction
+
+  function automatic void release_withheld(int channel);
+    fc_withhold[channel] = 0;
+    if (withheld_header[channel] != 0 || withheld_data[channel] != 0)
+      send_return(channel, withheld_header[channel], withheld_data[channel]);
+    withheld_header[channel] = 0;
+    withheld_data[channel] = 0;
+  endfunction
+
+  // LINK COMPLETIONS
+
+  function automatic bit [127:0] completion_header(int tag, int length_dws, bit [6:0] lower,
+                                                   bit [2:0] status);
+    bit [127:0] h;
+    for (int i = 0; i < 4; i++) h[32*i +: 32] = random_word();
+    h[31:24] = length_dws > 0 ? 8'h4A : 8'h0A;
+    h[9:0] = 10'(length_dws);
+    h[47:45] = status;
+    h[81:72] = 10'(tag);
+    h[70:64] = lower;
+    return h;
+  endfunction
+
+  function automatic completion_stream make_stream(tlp t, int tag, int pieces, int error_kind,
+                                                   bit equal = 0);
+    completion_stream s = new();
+    int remaining;
+    int lower;
+    int error_piece;
+    s.tag = tag;
+    s.request = t;
+    s.due = edge_now + $urandom_range(cpl_delay_max, cpl_delay_min);
+    if (t.has_payload()) begin
+      s.pieces.push_back(completion_header(tag, 0, 7'($urandom()), error_kind == 1 ? 3'd1 : 3'd0));
+      return s;
+    end
+    remaining = t.request_bytes();
+    lower = t.lower_address();
+    if (pieces > remaining / 4) pieces = remaining / 4;
+    if (pieces < (remaining + 4091) / 4092) pieces = (remaining + 4091) / 4092;
+    error_piece = $urandom_range(pieces - 1, 0);
+    for (int i = 0; i < pieces; i++) begin
+      int bytes;
+      bit [6:0] piece_lower = 7'(lower);
+      bit [2:0] status = 0;
+      if (i == pieces - 1) bytes = remaining;
+      else if (equal) bytes = 4 * ((remaining / (pieces - i)) / 4);
+      else begin
+        int most = remaining - 4 * (pieces - 1 - i);
+        if (most > 4092) most = 4092;
+        bytes = 4 * $urandom_range(most / 4, 1);
+      end
+      if (i == error_piece && error_kind == 1) status = $urandom_range(1, 0) ? 3'd1 : 3'd4;
+      if (i == error_piece && error_kind == 2) piece_lower = piece_lower ^ 7'h04;
+      s.pieces.push_back(completion_header(tag, bytes / 4, piece_lower, status));
+      if (i == error_piece && error_kind != 0) break;
+      remaining -= bytes;
+      lower = (lower + bytes) % 128;
+    end
+    return s;
+  endfunction
+
+  function automatic void new_stream(tlp t, int tag);
+    int error_kind = 0;
+    completion_stream s;
+    if (chance(cpl_error_percent)) error_kind = t.has_payload() ? 1 : $urandom_range(2, 1);
+    s = make_stream(t, tag, $urandom_range(cpl_split_max, 1), error_kind);
+    if (cpl_hold) held_streams.push_back(s);
+    else streams.push_back(s);
+  endfunction
+
+  function automatic void completion_taken(bit lost);
+    if (!lost) begin
+      void'(model.completion_in(lnk_rxc_header, edge_now));
+    end
+    rxc_offered = 0;
+  endfunction
+
+  function automatic void drive_completions();
+    if (core_in_reset) rxc_offered = 0;
+    if (rxc_offered) return;
+    lnk_rxc_valid = 0;
+    if (core_in_reset) return;
+    if (rxc_directed.size() > 0) begin
+      if (rxc_directed[0].not_before <= edge_now) begin
+        rxc_offered = 1;
+        lnk_rxc_valid = 1;
+        lnk_rxc_header = rxc_directed.pop_front().header;
+      end
+      return;
+    end
+    if (streams.size() > 0) begin
+      int pick = -1;
+      for (int i = 0; i < streams.size(); i++) begin
+        if (streams[i].due > edge_now) continue;
+        if (pick < 0 || chance(40)) pick = i;
+      end
+      if (pick < 0) return;
+      rxc_offered = 1;
+      lnk_rxc_valid = 1;
+      lnk_rxc_header = streams[pick].pieces.pop_front();
+      if (streams[pick].pieces.size() == 0) streams.delete(pick);
+    end
+  endfunction
+
+  function automatic void north_taken();
+    north_completion n = model.completion_out(fab_rxc_function, fab_rxc_header, fab_rxc_last,
+                                              fab_rxc_error);
+    if (n != null && measure_completions) begin
+      int cycles = int'(edge_now - n.link_edge);
+      $display("LATENCY completion %0d for tag %0d", cycles, fab_rxc_header[81:72]);
+      if (cycles > completion_latency_max) completion_latency_max = cycles;
+    end
+  endfunction
+
+  function automatic void drive_north_ready();
+    if (edge_now < rxc_low_until) fab_rxc_ready = 0;
+    else fab_rxc_ready = chance(fab_rxc_ready_percent);
+    if (!lnk_rxc_ready && !core_in_reset && !outputs_quiet()) rxc_ready_fell = 1;
+  endfunction
+
+  // PROGRAM HELPERS
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(step_done);
+  endtask
+
+  function automatic bit fabric_idle();
+    return fabric_list.size() == 0 && offer == null && !second_due &&
+           (traffic_mode == TRAFFIC_NONE || traffic_left == 0);
+  endfunction
+
+  function automatic bit link_idle();
+    return model.queued_total() == 0 && streams.size() == 0 && rxc_directed.size() == 0 &&
+           !rxc_offered && model.north.size() == 0 && !flit_in_tlp && !flit_beat_expected;
+  endfunction
+
+  task automatic wait_sent(tlp t, int timeout, string what);
+    int n = 0;
+    while (t.emit_edge == 0 && n < timeout) begin
+      wait_cycles(1);
+      n++;
+    end
+    if (t.emit_edge == 0) fail($sformatf("%s: %s not sent within %0d cycles", what, t.describe(), timeout));
+  endtask
+
+  task automatic wait_taken(tlp t, int timeout, string what);
+    int n = 0;
+    while (t.take_edge == 0 && n < timeout) begin
+      wait_cycles(1);
+      n++;
+    end
+    if (t.take_edge == 0) fail($sformatf("%s: %s not taken within %0d cycles", what, t.describe(), timeout));
+  endtask
+
+  function automatic void report_stuck();
+    for (int q = 0; q < QUEUES; q++)
+      if (model.queue[q].size() > 0)
+        $display("  queue %0d holds %0d, head %s taken at %0d", q, model.queue[q].size(),
+                 model.queue[q][0].describe(), model.queue[q][0].take_edge);
+    $display("  fabric list %0d, offer %0d, streams %0d, held %0d, north %0d, tags %0d, ready %08h",
+             fabric_list.size(), offer != null, streams.size(), held_streams.size(),
+             model.north.size(), model.tags_outstanding, fab_tx_ready);
+    for (int c = 0; c < CHANNELS; c++)
+      $display("  channel %0d granted %0d/%0d used %0d/%0d infinite %0d/%0d withheld %0d/%0d", c,
+               model.granted_header[c], model.granted_data[c], model.debit_header[c],
+               model.debit_data[c], model.infinite_header[c], model.infinite_data[c],
+               withheld_header[c], withheld_data[c]);
+  endfunction
+
+  // Waits until every TLP taken has been sent and every completion answered,
+  // then checks the idle ports.
+  task automatic drain(int timeout = 4000);
+    int n = 0;
+    while (traffic_mode != TRAFFIC_NONE && traffic_left > 0 && n < timeout) begin
+      wait_cycles(1);
+      n++;
+    end
+    traffic_left = 0;
+    while (!(fabric_idle() && link_idle()) && n < timeout) begin
+      wait_cycles(1);
+      n++;
+    end
+    if (n >= timeout) begin
+      fail($sformatf("%s: traffic did not drain within %0d cycles", case_name, timeout));
+      report_stuck();
+      return;
+    end
+    wait_cycles(24);
+    check_idle();
+  endtask
+
+  function automatic void check_idle();
+    bit [31:0] open_mask = 0;
+    for (int q = 0; q < QUEUES; q++) if (weight_of[q] != 0) open_mask[q] = 1;
+    if ((fab_tx_ready & open_mask) != open_mask)
+      fail($sformatf("idle block: fab_tx_ready %08h, expected %08h", fab_tx_ready, open_mask));
+    if (!lnk_rxc_ready) fail("idle block: lnk_rxc_ready is 0");
+    if (lnk_flit_valid || fab_rxc_valid) fail("idle block: lnk_flit_valid or fab_rxc_valid is 1");
+    if (flit_beat_expected) fail("idle block: a flit was begun and not completed");
+    if (model.queued_total() != 0) fail("idle block: TLPs taken but never sent");
+  endfunction
+
+  // APB MASTER
+
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, input bit now = 0);
+    int waits = 0;
+    if (!now) @(negedge clk_apb);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge clk_apb);
+    apb_penable = 1;
+    while (!apb_pready && waits < 16) begin
+      @(negedge clk_apb);
+      waits++;
+    end
+    if (waits != 0) fail($sformatf("APB access to %03h took %0d wait states", address, waits));
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge clk_apb);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
+    bit [31:0] rdata;
+    bit slverr;
+    apb_access(1, address, data, rdata, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB write to %03h: pslverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0,
+                          input bit now = 0);
+    bit slverr;
+    apb_access(0, address, 0, data, slverr, now);
+    if (slverr != expect_error)
+      fail($sformatf("APB read of %03h: pslverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = '1,
+                            bit expect_error = 0, bit now = 0);
+    bit [31:0] data;
+    apb_read(address, data, expect_error, now);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data,
+                     expected, mask));
+  endtask
+
+  task automatic write_weights();
+    for (int r = 0; r < 4; r++) apb_write(ADDRESS_WEIGHT0 + 12'(4 * r), weight_register[r]);
+  endtask
+
+  // The fabric stops offering a queue before its weight drops to 0.
+  task automatic set_weight(int q, int weight);
+    weight_register[q / 8][4 * (q % 8) +: 4] = 4'(weight);
+    if (weight == 0) weight_of[q] = 0;
+    else weight_zero_edge[q] = -1;
+    apb_write(ADDRESS_WEIGHT0 + 12'(4 * (q / 8)), weight_register[q / 8]);
+    weight_of[q] = weight;
+    if (weight == 0) weight_zero_edge[q] = edge_now;
+  endtask
+
+  task automatic wait_image();
+    bit [31:0] status;
+    int tries = 0;
+    do begin
+      wait_cycles(40);
+      apb_read(ADDRESS_STATUS, status);
+      tries++;
+    end while (!status[1] && tries < 20);
+    if (!status[1]) fail("STATUS.image_current never returned to 1");
+    wait_cycles(40);
+  endtask
+
+  task automatic expect_errors(string what);
+    wait_cycles(200);
+    apb_expect(ADDRESS_ERROR, 32'(model.error_expected), '1);
+    if (model.error_expected[ERROR_UNEXPECTED] && model.discard_since_core_reset)
+      apb_expect(ADDRESS_ERROR_TAG, 32'(model.last_discard_tag), '1);
+    $display("ERROR register after %s: expected %05b", what, model.error_expected);
+    apb_write(ADDRESS_ERROR, 32'h1f);
+    model.error_expected = 0;
+    wait_cycles(8);
+    apb_expect(ADDRESS_ERROR, 0);
+  endtask
+
+  task automatic expect_tags_in_use(int expected);
+    bit [31:0] status;
+    wait_cycles(200);
+    apb_read(ADDRESS_STATUS, status);
+    if (int'(status[26:16]) != expected)
+      fail($sformatf("STATUS.tags_in_use is %0d, expected %0d", status[26:16], expected));
+    if (status[15:2] != 0 || status[31:27] != 0) fail($sformatf("STATUS reserved bits set: %08h", status));
+  endtask
+
+  // RESETS
+
+  task automatic core_reset_assert();
+    @(step_done);
+    rst_core_n = 0;
+    core_in_reset = 1;
+    reset_edge = edge_now - 1;
+    quiet_reported = 0;
+    model.reset_core();
+    flit_reset();
+    streams.delete();
+    held_streams.delete();
+    rxc_directed.delete();
+    fc_list.delete();
+    fc_returns.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      withheld_header[c] = 0;
+      withheld_data[c] = 0;
+    end
+    open_queue = -1;
+  endtask
+
+  task automatic core_reset_release(bit init_credits = 1);
+    @(step_done);
+    rst_core_n = 1;
+    core_in_reset = 0;
+    release_edge = edge_now - 1;
+    if (init_credits) begin
+      wait_cycles(16);
+      send_inits();
+    end
+  endtask
+
+  task automatic wait_running();
+    int n = 0;
+    while (edge_now < release_edge + SWEEP_EDGES) wait_cycles(1);
+    while (fab_tx_ready == 0 && n < 2000) begin
+      wait_cycles(1);
+      n++;
+    end
+    if (fab_tx_ready == 0) fail("fab_tx_ready never rose after reset");
+  endtask
+
+  task automatic start_run(bit init_credits = 1);
+    model = new();
+    for (int q = 0; q < QUEUES; q++) begin
+      weight_of[q] = 1;
+      weight_zero_edge[q] = -1;
+    end
+    for (int r = 0; r < 4; r++) weight_register[r] = 32'h1111_1111;
+    for (int c = 0; c < CHANNELS; c++) set_credits(c, 256, 4096);
+    rst_core_n = 0;
+    apb_presetn = 0;
+    core_in_reset = 1;
+    reset_edge = 0;
+    repeat (6) @(negedge clk_apb);
+    apb_presetn = 1;
+    wait_cycles(8);
+    core_reset_release(init_credits);
+    wait_running();
+  endtask
+
+  // DIRECTED SENDS
+
+  function automatic tlp send(tlp t);
+    fabric_list.push_back(t);
+    return t;
+  endfunction
+
+  // Leaves a channel with its credits used up and returns withheld.
+  task automatic stall_channel(int channel, int filler_function = 7);
+    tlp filler;
+    fc_withhold[channel] = 1;
+    fc_config[channel].header = 1;
+    fc_config[channel].data = 16;
+    fc_config[channel].header_infinite = 0;
+    fc_config[channel].data_infinite = 0;
+    send_init(channel);
+    wait_cycles(6);
+    filler = send(make_tlp(filler_function, channel, channel == NON_POSTED || channel == UNORDERED ? 0 : 1,
+                           1, 1, 0, 1));
+    wait_sent(filler, 200, "stall filler");
+    wait_cycles(8);
+  endtask
+
+  // TESTS
+
+  // O5 and R5, sustained 64-byte TLPs at one pick per cycle
+  task automatic measure_window(string phase, int skip_front, int skip_back, output real pick_rate,
+                                output real bytes_in, output real bytes_out);
+    int count = window_emit_edge.size();
+    int a = -1;
+    int b = -1;
+    longint bytes = 0;
+    pick_rate = 0;
+    bytes_in = 0;
+    bytes_out = 0;
+    if (count < skip_front + skip_back + 100) begin
+      fail($sformatf("%s: only %0d TLPs sent", phase, count));
+      return;
+    end
+    // Both ends are taken where a TLP starts a flit, so that packing gives
+    // them the same offset from their picks.
+    for (int i = skip_front; i < count - skip_back; i++)
+      if (window_emit_position[i] == 0) begin
+        if (a < 0) a = i;
+        else b = i;
+      end
+    if (a < 0 || b < 0) begin
+      a = skip_front;
+      b = count - skip_back;
+    end
+    for (int i = a; i < b; i++) bytes += window_emit_bytes[i];
+    pick_rate = real'(b - a) / real'(window_emit_edge[b] - window_emit_edge[a]);
+    bytes_out = real'(bytes) / real'(window_emit_edge[b] - window_emit_edge[a]);
+    bytes = 0;
+    for (int i = skip_front; i < count - skip_back; i++) bytes += window_take_bytes[i];
+    bytes_in = real'(bytes) / real'(window_take_edge[count - skip_back] - window_take_edge[skip_front]);
+    $display("WINDOW %s: TLPs %0d to %0d over edges %0d to %0d, pick rate %0.4f, in %0.2f B/cycle, out %0.2f B/cycle",
+             phase, a, b, window_emit_edge[a], window_emit_edge[b], pick_rate, bytes_in, bytes_out);
+  endtask
+
+  task automatic run_window(string phase, int tlps, output real pick_rate, output real bytes_in,
+                            output real bytes_out);
+    window_emit_edge.delete();
+    window_emit_position.delete();
+    window_emit_bytes.delete();
+    window_take_edge.delete();
+    window_take_bytes.delete();
+    record_window = 1;
+    traffic_mode = TRAFFIC_ROTATE;
+    traffic_payload = 16;
+    traffic_left = tlps;
+    while (traffic_left > 0) wait_cycles(16);
+    drain();
+    record_window = 0;
+    traffic_mode = TRAFFIC_NONE;
+    measure_window(phase, 150, 100, pick_rate, bytes_in, bytes_out);
+  endtask
+
+  task automatic test_workload();
+    real rate_mixed, in_mixed, out_mixed, rate_posted, in_posted, out_posted;
+    set_credits(POSTED, 0, 0, 1, 1);
+    set_credits(NON_POSTED, 1024, 16384);
+    set_credits(COMPLETION, 0, 16384, 1, 0);
+    set_credits(UNORDERED, 1024, 16384);
+    start_run();
+    cpl_delay_min = 6;
+    cpl_delay_max = 30;
+
+    start_case("O5 mixed 64-byte TLPs over all functions and channels");
+    use_queues(4'b1111);
+    run_window("mixed", 1300, rate_mixed, in_mixed, out_mixed);
+
+    start_case("R5 posted TLPs alternating between functions");
+    use_queues(4'b0001);
+    run_window("posted", 700, rate_posted, in_posted, out_posted);
+
+    $display("FIGURE pick_rate %0.4f", rate_mixed < rate_posted ? rate_mixed : rate_posted);
+    $display("FIGURE payload_in_bytes_per_cycle %0.2f", in_mixed < in_posted ? in_mixed : in_posted);
+    $display("FIGURE payload_out_bytes_per_cycle %0.2f", out_mixed < out_posted ? out_mixed : out_posted);
+    if (rate_mixed < 1.0 || rate_posted < 1.0)
+      $display("NOTE pick rate below 1.0 (mixed %0.4f, posted %0.4f)", rate_mixed, rate_posted);
+  endtask
+
+  // L3, pick to flit and completion latency
+  task automatic test_latency();
+    tlp list[$];
+    tlp t;
+    start_case("L3 quiet ports through reset and sweep");
+    start_run(0);
+    expect_quiet_outputs = 1;
+    wait_cycles(400);
+    expect_quiet_outputs = 0;
+    check_idle();
+    apb_expect(ADDRESS_STATUS, 32'h3, 32'h07ff_ffff);
+    send_inits();
+    wait_cycles(20);
+
+    start_case("latency of lone TLPs");
+    measure_pick_to_flit = 1;
+    measure_completions = 1;
+    cpl_delay_min = 12;
+    cpl_delay_max = 12;
+    fab_rxc_ready_percent = 100;
+    list.push_back(make_tlp(0, POSTED, 1));
+    list.push_back(make_tlp(1, POSTED, 16));
+    list.push_back(make_tlp(2, POSTED, 16, 1));
+    list.push_back(make_tlp(3, POSTED, 0, 1));
+    list.push_back(make_tlp(4, COMPLETION, 16));
+    list.push_back(make_tlp(5, COMPLETION, 0));
+    list.push_back(make_tlp(6, NON_POSTED, 16));
+    list.push_back(make_tlp(7, NON_POSTED, 0, 1, 0, 0, 16));
+    list.push_back(make_tlp(0, UNORDERED, 16, 1));
+    list.push_back(make_tlp(1, UNORDERED, 0, 1, 0, 0, 8));
+    list.push_back(make_tlp(2, NON_POSTED, 0, 0));
+    for (int i = 0; i < 4; i++) list.push_back(make_tlp(3 + i, NON_POSTED, 0, 1, 0, 0, 1));
+    list.push_back(make_tlp(7, POSTED, 13));
+    list.push_back(make_tlp(7, UNORDERED, 1));
+    list.push_back(make_tlp(6, COMPLETION, 32));
+    list.push_back(make_tlp(5, POSTED, 64, 1));
+    list.push_back(make_tlp(4, UNORDERED, 48, 1));
+    foreach (list[i]) begin
+      t = send(list[i]);
+      wait_sent(t, 100, "latency");
+      drain(200);
+    end
+
+    start_case("completion latency over every bank");
+    measure_pick_to_flit = 0;
+    cpl_split_max = 2;
+    cpl_hold = 1;
+    list.delete();
+    for (int i = 0; i < 8; i++) list.push_back(send(make_tlp(i, i % 2 ? UNORDERED : NON_POSTED, 0, 1, 0, 0, 32)));
+    foreach (list[i]) wait_sent(list[i], 200, "read");
+    wait_cycles(10);
+    cpl_hold = 0;
+    foreach (held_streams[i]) begin
+      completion_stream s = held_streams[i];
+      foreach (s.pieces[j]) begin
+        rxc_entry_t e;
+        e.header = s.pieces[j];
+        e.not_before = edge_now + 1;
+        rxc_directed.push_back(e);
+        wait_cycles(16);
+      end
+    end
+    held_streams.delete();
+    drain(400);
+    measure_pick_to_flit = 0;
+    measure_completions = 0;
+    $display("FIGURE pick_to_flit_cycles %0d", pick_to_flit_max);
+    $display("FIGURE completion_cycles %0d", completion_latency_max);
+    if (pick_to_flit_max > 7) fail($sformatf("pick to flit %0d cycles, at most 7 allowed", pick_to_flit_max));
+    if (completion_latency_max > 6)
+      fail($sformatf("completion took %0d cycles, at most 6 allowed", completion_latency_max));
+    expect_tags_in_use(0);
+  endtask
+
+  // O4, R1 and an ordering mix
+  task automatic test_ordering();
+    tlp p, c_plain, c_relaxed, c_id, c_own, n_id, n_relaxed, u, p1, n, p3, filler;
+    start_run();
+
+    start_case("O4 completion against an older posted write of another function");
+    stall_channel(POSTED);
+    p = send(make_tlp(0, POSTED, 16));
+    c_plain = send(make_tlp(1, COMPLETION, 16));
+    wait_taken(c_plain, 100, "O4");
+    wait_cycles(150);
+    if (c_plain.emit_edge != 0) fail("O4: completion without RO or IDO passed the stalled posted write");
+    c_relaxed = send(make_tlp(2, COMPLETION, 8, 0, 1, 0));
+    c_id = send(make_tlp(3, COMPLETION, 0, 0, 0, 1));
+    c_own = send(make_tlp(0, COMPLETION, 4, 0, 0, 1));
+    n_id = send(make_tlp(2, NON_POSTED, 0, 1, 0, 1, 4));
+    n_relaxed = send(make_tlp(3, NON_POSTED, 0, 1, 1, 0, 4));
+    u = send(make_tlp(0, UNORDERED, 4, 1));
+    wait_sent(c_relaxed, 150, "O4 completion with RO");
+    wait_sent(c_id, 150, "O4 completion with IDO of another function");
+    wait_sent(n_id, 150, "O4 read with IDO of another function");
+    wait_sent(u, 150, "O4 unordered");
+    wait_cycles(60);
+    if (c_own.emit_edge != 0) fail("O4: completion with IDO passed a posted write of its own function");
+    if (n_relaxed.emit_edge != 0) fail("O4: read with RO passed an older posted write");
+    release_withheld(POSTED);
+    drain();
+    if (p.emit_edge > c_plain.emit_edge) fail("O4: completion left ahead of the posted write");
+
+    start_case("R1 read behind posted P1 while P3 with IDO may pass");
+    stall_channel(POSTED);
+    p1 = send(make_tlp(0, POSTED, 8));
+    n = send(make_tlp(0, NON_POSTED, 0, 1, 0, 0, 2));
+    p3 = send(make_tlp(1, POSTED, 8, 0, 0, 1));
+    wait_taken(p3, 100, "R1");
+    wait_cycles(120);
+    if (n.emit_edge != 0) fail("R1: the read passed P1");
+    send_return(POSTED, 1, 2);
+    wait_cycles(60);
+    send_return(POSTED, 1, 2);
+    wait_cycles(60);
+    release_withheld(POSTED);
+    drain();
+    if (n.emit_edge < p1.emit_edge) fail("R1: the read left before P1");
+
+    start_case("ordering mix with RO and IDO and posted stalls");
+    fc_config[POSTED].header = 24;
+    fc_config[POSTED].data = 96;
+    send_init(POSTED);
+    wait_cycles(4);
+    traffic_order_percent = 30;
+    traffic_max_payload = 32;
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 1400;
+    for (int i = 0; i < 10; i++) begin
+      fc_withhold[POSTED] = 1;
+      wait_cycles($urandom_range(120, 40));
+      release_withheld(POSTED);
+      wait_cycles($urandom_range(80, 20));
+    end
+    drain();
+    traffic_mode = TRAFFIC_NONE;
+  endtask
+
+  // O3, L1, R3, R4 and credit stalls
+  task automatic test_credits();
+    tlp list[$];
+    tlp read0, read1, big;
+    int sent_before;
+    set_credits(COMPLETION, 0, 0, 1, 1);
+    set_credits(NON_POSTED, 0, 64, 1, 0);
+    set_credits(POSTED, 8, 0, 0, 1);
+    set_credits(UNORDERED, 1, 16);
+    start_run();
+
+    start_case("R4 infinite credits with a one-TLP unordered pool");
+    traffic_max_payload = 64;
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 400;
+    drain();
+
+    start_case("O3 credit burst over 16 queued 128-byte posted writes");
+    stall_channel(POSTED);
+    for (int i = 0; i < 16; i++) list.push_back(send(make_tlp(i % 4, POSTED, 32, i % 2)));
+    wait_cycles(80);
+    flit_low_until = edge_now + 150;
+    send_return(POSTED, 64, 512);
+    wait_cycles(40);
+    if (lnk_flit_valid == 0) fail("O3: no flit beat waits while lnk_flit_ready is low");
+    wait_cycles(120);
+    release_withheld(POSTED);
+    drain();
+    fc_config[POSTED].header = 512;
+    fc_config[POSTED].data = 8192;
+    send_init(POSTED);
+
+    start_case("L1 posted TLPs pass a read stalled on NP credits");
+    fc_config[NON_POSTED].header = 1;
+    fc_config[NON_POSTED].data = 16;
+    fc_config[NON_POSTED].header_infinite = 0;
+    fc_withhold[NON_POSTED] = 1;
+    send_init(NON_POSTED);
+    wait_cycles(6);
+    read0 = send(make_tlp(0, NON_POSTED, 0, 1, 0, 0, 4));
+    wait_sent(read0, 100, "L1 first read");
+    read1 = send(make_tlp(1, NON_POSTED, 0, 1, 0, 0, 4));
+    wait_taken(read1, 100, "L1");
+    sent_before = model.emit_count;
+    list.delete();
+    for (int i = 0; i < 20; i++) list.push_back(send(make_tlp(i % 8, POSTED, 8)));
+    foreach (list[i]) wait_sent(list[i], 300, "L1 posted");
+    if (read1.emit_edge != 0) fail("L1: the read left without NP credits");
+    release_withheld(NON_POSTED);
+    wait_sent(read1, 60, "L1 read after the NP return");
+    drain();
+
+    start_case("R3 256-byte write against 16-byte writes on 16 data credits");
+    fc_config[POSTED].header = 64;
+    fc_config[POSTED].data = 16;
+    send_init(POSTED);
+    wait_cycles(6);
+    use_queues(4'b0001, 8'hfe);
+    traffic_mode = TRAFFIC_ROTATE;
+    traffic_payload = 4;
+    traffic_id_based = 1;
+    traffic_left = 500;
+    wait_cycles(60);
+    big = send(make_tlp(0, POSTED, 64, 1));
+    wait_taken(big, 200, "R3");
+    wait_sent(big, 250, "R3 256-byte write under the credit hold");
+    drain();
+    traffic_id_based = 0;
+    traffic_mode = TRAFFIC_NONE;
+
+    start_case("credit stalls, returns and an init while picking");
+    for (int c = 0; c < CHANNELS; c++) set_credits(c, $urandom_range(16, 2), $urandom_range(96, 16));
+    send_inits();
+    wait_cycles(6);
+    fc_delay_min = 2;
+    fc_delay_max = 40;
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 900;
+    for (int i = 0; i < 8; i++) begin
+      int c = $urandom_range(3, 0);
+      fc_withhold[c] = 1;
+      wait_cycles($urandom_range(100, 30));
+      release_withheld(c);
+      if (i == 4) begin
+        fc_config[NON_POSTED].header = 1024;
+        fc_config[NON_POSTED].data = 16384;
+        send_init(NON_POSTED);
+      end
+      wait_cycles($urandom_range(40, 10));
+    end
+    drain();
+    traffic_mode = TRAFFIC_NONE;
+  endtask
+
+  // Tags exhausted and given back
+  task automatic test_tags();
+    set_credits(NON_POSTED, 0, 0, 1, 1);
+    set_credits(UNORDERED, 0, 0, 1, 1);
+    start_run();
+
+    start_case("tags exhausted with completions held");
+    cpl_hold = 1;
+    use_queues(4'b1010);
+    traffic_mode = TRAFFIC_ROTATE;
+    traffic_payload = 0;
+    traffic_left = 1040;
+    while (traffic_left > 0) wait_cycles(16);
+    while (model.tags_outstanding < 1024 && model.queued_tagged() > 0) wait_cycles(8);
+    wait_cycles(100);
+    if (model.tags_outstanding != 1024)
+      fail($sformatf("%0d tags outstanding with 1,040 requests, expected 1,024", model.tags_outstanding));
+    if (model.queued_tagged() != 16)
+      fail($sformatf("%0d requests wait for tags, expected 16", model.queued_tagged()));
+    expect_tags_in_use(1024);
+
+    start_case("tags given back in random order");
+    cpl_hold = 0;
+    while (held_streams.size() > 0) begin
+      int i = $urandom_range(held_streams.size() - 1, 0);
+      held_streams[i].due = edge_now;
+      streams.push_back(held_streams[i]);
+      held_streams.delete(i);
+    end
+    drain(6000);
+    traffic_mode = TRAFFIC_NONE;
+    expect_tags_in_use(0);
+  endtask
+
+  // Fairness, link and fabric backpressure, R2
+  task automatic test_backpressure();
+    int counts[4];
+    int base[4];
+    int total;
+    int queues[4] = '{0, 4, 8, 12};
+    tlp first_write, second_write;
+    longint first_edge;
+    set_credits(POSTED, 0, 0, 1, 1);
+    start_run();
+
+    // Over about 450 picks of four saturated queues with weights 1 to 4,
+    // each share must lie within 0.05 of weight / 10.
+    start_case("weighted round robin shares under link backpressure");
+    set_weight(0, 1);
+    set_weight(4, 2);
+    set_weight(8, 3);
+    set_weight(12, 4);
+    wait_image();
+    traffic_queues.delete();
+    foreach (queues[i]) traffic_queues.push_back(queues[i]);
+    traffic_mode = TRAFFIC_ROTATE;
+    traffic_relaxed = 1;
+    traffic_payload = 16;
+    traffic_left = 100000;
+    flit_ready_percent = 30;
+    wait_cycles(300);
+    foreach (queues[i]) base[i] = model.emit_count_queue[queues[i]];
+    wait_cycles(1000);
+    total = 0;
+    foreach (queues[i]) begin
+      counts[i] = model.emit_count_queue[queues[i]] - base[i];
+      total += counts[i];
+    end
+    foreach (queues[i]) begin
+      real share = real'(counts[i]) / real'(total);
+      real expected = real'(i + 1) / 10.0;
+      $display("FAIRNESS queue %0d weight %0d: %0d of %0d picks, share %0.3f, expected %0.3f", queues[i],
+               i + 1, counts[i], total, share, expected);
+      if (total < 200 || share < expected - 0.05 || share > expected + 0.05)
+        fail($sformatf("queue %0d share %0.3f is outside %0.3f +/- 0.05", queues[i], share, expected));
+    end
+    traffic_left = 0;
+    traffic_relaxed = 0;
+    flit_ready_percent = 100;
+    drain();
+    foreach (queues[i]) set_weight(queues[i], 1);
+    wait_image();
+
+    start_case("lnk_flit_ready low, toggling and random");
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 1200;
+    cpl_split_max = 4;
+    flit_low_until = edge_now + 200;
+    wait_cycles(260);
+    for (int i = 0; i < 100; i++) begin
+      flit_ready_percent = i % 2 ? 100 : 0;
+      wait_cycles(1);
+    end
+    flit_ready_percent = 50;
+    wait_cycles(200);
+    flit_ready_percent = 100;
+
+    start_case("fab_rxc_ready low until lnk_rxc_ready falls");
+    cpl_delay_min = 1;
+    cpl_delay_max = 4;
+    rxc_ready_fell = 0;
+    rxc_low_until = edge_now + 150;
+    wait_cycles(170);
+    fab_rxc_ready_percent = 40;
+    wait_cycles(200);
+    fab_rxc_ready_percent = 100;
+    drain();
+    traffic_mode = TRAFFIC_NONE;
+    if (!rxc_ready_fell) fail("lnk_rxc_ready never fell while fab_rxc_ready was held low");
+
+    start_case("R2 second beat taken with the shared granules full");
+    stall_channel(COMPLETION);
+    stall_channel(UNORDERED);
+    use_queues(4'b1100);
+    traffic_mode = TRAFFIC_ROTATE;
+    traffic_payload = 64;
+    traffic_left = 200;
+    wait_cycles(300);
+    traffic_left = 0;
+    wait_cycles(20);
+    $display("R2: %0d TLPs of 256 bytes held by stalled channels", model.queued_total());
+    first_write = send(make_tlp(0, POSTED, 64, 1));
+    wait_taken(first_write, 40, "R2 first beat");
+    first_edge = edge_now;
+    while (second_due && edge_now < first_edge + 10) wait_cycles(1);
+    while (open_queue >= 0 && edge_now < first_edge + 12) wait_cycles(1);
+    if (open_queue >= 0) fail("R2: second beat not taken within 12 cycles of the first");
+    wait_sent(first_write, 60, "R2 posted write");
+
+    start_case("R2 weight 0 written between the two beats");
+    hold_second = 1;
+    second_write = send(make_tlp(1, POSTED, 64, 1));
+    wait_taken(second_write, 40, "R2 first beat");
+    set_weight(4, 0);
+    wait_image();
+    hold_second = 0;
+    first_edge = edge_now;
+    while (open_queue >= 0 && edge_now < first_edge + 12) wait_cycles(1);
+    if (open_queue >= 0) fail("R2: second beat not taken after weight 0");
+    wait_sent(second_write, 60, "R2 posted write");
+    release_withheld(COMPLETION);
+    release_withheld(UNORDERED);
+    traffic_mode = TRAFFIC_NONE;
+    drain();
+    set_weight(4, 1);
+    wait_image();
+  endtask
+
+  // O1, O2, L4 and completion errors
+  task automatic test_completions();
+    tlp reads[$];
+    tlp big, a, b;
+    completion_stream s;
+    set_credits(NON_POSTED, 0, 0, 1, 1);
+    set_credits(UNORDERED, 0, 0, 1, 1);
+    start_run();
+
+    start_case("L4 completions for unallocated tags after reset");
+    for (int i = 0; i < 3; i++) begin
+      rxc_entry_t e;
+      e.header = completion_header(i == 2 ? 700 : 5 + i, 4, 0, 0);
+      e.not_before = edge_now;
+      rxc_directed.push_back(e);
+    end
+    wait_cycles(30);
+    expect_errors("completions for unallocated tags");
+
+    start_case("L4 completion after a completed request");
+    cpl_hold = 1;
+    a = send(make_tlp(2, NON_POSTED, 0, 1, 0, 0, 4));
+    b = send(make_tlp(3, NON_POSTED, 0, 1, 0, 0, 4));
+    wait_sent(a, 100, "L4");
+    wait_sent(b, 100, "L4");
+    wait_cycles(4);
+    s = held_streams[0];
+    held_streams.delete(0);
+    foreach (s.pieces[i]) begin
+      rxc_entry_t e;
+      e.header = s.pieces[i];
+      e.not_before = edge_now;
+      rxc_directed.push_back(e);
+    end
+    wait_cycles(20);
+    begin
+      rxc_entry_t e;
+      e.header = completion_header(a.tag, 4, 0, 0);
+      e.not_before = edge_now;
+      rxc_directed.push_back(e);
+      e.header = completion_header(b.tag ^ 10'h3fc, 4, 0, 0);
+      rxc_directed.push_back(e);
+    end
+    wait_cycles(20);
+    expect_tags_in_use(1);
+    expect_errors("a completion for a retired tag");
+    cpl_hold = 0;
+    streams.push_back(held_streams.pop_front());
+    drain();
+
+    start_case("O1 runs of completions to one tag and alternating tags of one bank");
+    cpl_hold = 1;
+    big = send(make_tlp(0, NON_POSTED, 0, 1, 0, 0, 64));
+    for (int i = 0; i < 8; i++) reads.push_back(send(make_tlp(1 + i % 7, i % 2 ? UNORDERED : NON_POSTED, 0, 1, 0, 0, 32)));
+    wait_sent(big, 100, "O1");
+    foreach (reads[i]) wait_sent(reads[i], 100, "O1");
+    wait_cycles(4);
+    // run of 16 completions of 16 bytes to one tag, one per cycle
+    s = make_stream(big, big.tag, 16, 0, 1);
+    foreach (s.pieces[i]) begin
+      rxc_entry_t e;
+      e.header = s.pieces[i];
+      e.not_before = edge_now;
+      rxc_directed.push_back(e);
+    end
+    wait_cycles(40);
+    // pairs of one bank, two cycles apart and then back to back
+    a = null;
+    b = null;
+    foreach (reads[i]) for (int j = i + 1; j < reads.size(); j++)
+      if (a == null && reads[i].tag % 4 == reads[j].tag % 4) begin
+        a = reads[i];
+        b = reads[j];
+      end
+    if (a == null) begin
+      fail("O1: no two reads got tags of one bank");
+    end else begin
+      completion_stream sa = make_stream(a, a.tag, 4, 0, 1);
+      completion_stream sb = make_stream(b, b.tag, 4, 0, 1);
+      $display("O1: tags %0d and %0d in bank %0d", a.tag, b.tag, a.tag % 4);
+      for (int i = 0; i < 4; i++) begin
+        rxc_entry_t e;
+        e.header = sa.pieces[i];
+        e.not_before = edge_now + 4 * i;
+        rxc_directed.push_back(e);
+        e.header = sb.pieces[i];
+        e.not_before = edge_now + 4 * i + 2;
+        rxc_directed.push_back(e);
+      end
+    end
+    wait_cycles(40);
+    // the other reads interleaved, one piece of each in turn
+    begin
+      completion_stream others[$];
+      foreach (reads[i]) if (reads[i] != a && reads[i] != b) others.push_back(make_stream(reads[i], reads[i].tag, 4, 0, 1));
+      for (int j = 0; j < 4; j++)
+        foreach (others[i]) begin
+          rxc_entry_t e;
+          e.header = others[i].pieces[j];
+          e.not_before = edge_now;
+          rxc_directed.push_back(e);
+        end
+    end
+    held_streams.delete();
+    cpl_hold = 0;
+    drain();
+
+    start_case("O2 1 KB read returning as 16 completions while requests take tags of its bank");
+    cpl_hold = 1;
+    big = send(make_tlp(4, UNORDERED, 0, 1, 0, 0, 256));
+    wait_sent(big, 100, "O2");
+    wait_cycles(4);
+    held_streams.delete();
+    cpl_hold = 0;
+    s = make_stream(big, big.tag, 16, 0, 1);
+    reads.delete();
+    for (int i = 0; i < 32; i++) reads.push_back(send(make_tlp(i % 8, i % 3 ? NON_POSTED : UNORDERED, 0, 1, 0, 0, 2)));
+    wait_cycles(6);
+    foreach (s.pieces[i]) begin
+      rxc_entry_t e;
+      e.header = s.pieces[i];
+      e.not_before = edge_now;
+      rxc_directed.push_back(e);
+    end
+    drain();
+
+    start_case("split completions with status and lower address errors");
+    cpl_split_max = 6;
+    cpl_error_percent = 8;
+    fab_rxc_ready_percent = 70;
+    traffic_read_max = 64;
+    use_queues(4'b1011);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 700;
+    drain(6000);
+    traffic_mode = TRAFFIC_NONE;
+    cpl_error_percent = 0;
+    fab_rxc_ready_percent = 100;
+    expect_errors("completion errors");
+    expect_tags_in_use(0);
+  endtask
+
+  // Registers, weight changes in mid-traffic, L5
+  task automatic test_config();
+    bit [11:0] holes[6] = '{12'h004, 12'h00c, 12'h02c, 12'h030, 12'h100, 12'hffc};
+    tlp held[$];
+    start_run();
+
+    start_case("register reset values and map");
+    apb_expect(ADDRESS_ID, ID_VALUE);
+    apb_expect(ADDRESS_ID | 12'h003, ID_VALUE);
+    for (int r = 0; r < 4; r++) apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h1111_1111);
+    apb_expect(ADDRESS_STATUS, 32'h3);
+    apb_expect(ADDRESS_ERROR, 0);
+    apb_expect(ADDRESS_ERROR_TAG, 0);
+    foreach (holes[i]) begin
+      bit [11:0] hole = holes[i];
+      apb_expect(hole, 0, '1, 1);
+      apb_write(hole, 32'hffff_ffff, 1);
+      apb_expect(hole, 0, '1, 1);
+    end
+    apb_write(ADDRESS_ID, 32'h0);
+    apb_expect(ADDRESS_ID, ID_VALUE);
+    apb_write(ADDRESS_STATUS, 32'hffff_ffff);
+    apb_write(ADDRESS_ERROR_TAG, 32'hffff_ffff);
+    apb_expect(ADDRESS_ERROR_TAG, 0);
+    apb_write(ADDRESS_ERROR, 32'hffff_ffff);
+    apb_expect(ADDRESS_ERROR, 0);
+    for (int r = 0; r < 4; r++) begin
+      apb_write(ADDRESS_WEIGHT0 + 12'(4 * r) + 12'(r), 32'h5a5a_a5a5 ^ 32'(r));
+      apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h5a5a_a5a5 ^ 32'(r));
+    end
+    for (int r = 0; r < 4; r++) apb_write(ADDRESS_WEIGHT0 + 12'(4 * r), weight_register[r]);
+    wait_image();
+    apb_expect(ADDRESS_STATUS, 32'h3, 32'h07ff_ffff);
+
+    start_case("weight changes in mid-traffic");
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 1000;
+    for (int i = 0; i < 4; i++) begin
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 8; k++) weight_register[r][4*k +: 4] = 4'($urandom_range(15, 1));
+      write_weights();
+      for (int q = 0; q < QUEUES; q++) begin
+        weight_of[q] = weight_register[q / 8][4 * (q % 8) +: 4];
+        weight_zero_edge[q] = -1;
+      end
+      set_weight($urandom_range(31, 0), 0);
+      wait_cycles(200);
+    end
+    for (int q = 0; q < QUEUES; q++) if (weight_of[q] == 0) set_weight(q, 1);
+    drain();
+    traffic_mode = TRAFFIC_NONE;
+    for (int r = 0; r < 4; r++) weight_register[r] = 32'h1111_1111;
+    write_weights();
+    for (int q = 0; q < QUEUES; q++) weight_of[q] = 1;
+    wait_image();
+
+    start_case("L5 weight 0 on a posted queue that holds entries");
+    stall_channel(POSTED, 6);
+    for (int i = 0; i < 4; i++) held.push_back(send(make_tlp(3, POSTED, 16)));
+    foreach (held[i]) wait_taken(held[i], 100, "L5");
+    set_weight(12, 0);
+    wait_image();
+    wait_cycles(WEIGHT_SETTLE);
+    use_queues(4'b1110, 8'hf7);
+    traffic_order_percent = 100;
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 600;
+    wait_cycles(100);
+    release_withheld(POSTED);
+    send_return(POSTED, 8, 64);
+    foreach (held[i]) wait_sent(held[i], 1200, "L5 entries of a closed queue");
+    drain();
+    traffic_mode = TRAFFIC_NONE;
+    traffic_order_percent = 30;
+    set_weight(12, 1);
+    wait_image();
+    apb_expect(ADDRESS_STATUS, 32'h3, 32'h07ff_ffff);
+  endtask
+
+  // L2, R6 and L4 after a core reset
+  task automatic test_reset_core();
+    tlp open_write, after;
+    bit [127:0] stale[$];
+    bit [31:0] data;
+    start_run();
+
+    start_case("L2 core reset in mid-traffic");
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 100000;
+    cpl_hold = 1;
+    wait_cycles(300);
+    foreach (held_streams[i]) stale.push_back(held_streams[i].pieces[0]);
+    cpl_hold = 0;
+    wait_cycles($urandom_range(40, 1));
+    traffic_left = 0;
+    core_reset_assert();
+    wait_cycles(16);
+    offer_force = offer == null && !second_due;
+    if (offer_force) fabric_list.push_front(make_tlp(2, POSTED, 8));
+    fork
+      core_reset_release();
+      begin
+        apb_expect(ADDRESS_ID, ID_VALUE);
+        apb_expect(ADDRESS_WEIGHT0, 32'h1111_1111);
+      end
+    join
+    wait_running();
+    wait_cycles(40);
+    start_case("L4 completions for tags from before the reset");
+    $display("L2: %0d stale completions offered", stale.size());
+    foreach (stale[i]) begin
+      rxc_entry_t e;
+      e.header = stale[i];
+      e.not_before = edge_now;
+      rxc_directed.push_back(e);
+    end
+    wait_cycles(40);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 500;
+    drain();
+    traffic_mode = TRAFFIC_NONE;
+    expect_errors("core reset in mid-traffic");
+
+    start_case("R6 core reset between the two beats of a 256-byte write");
+    hold_second = 1;
+    open_write = send(make_tlp(5, POSTED, 64, 1));
+    wait_taken(open_write, 60, "R6");
+    wait_cycles(4);
+    core_reset_assert();
+    wait_cycles(16);
+    core_reset_release();
+    hold_second = 0;
+    wait_running();
+    wait_cycles(30);
+    if (model.orphan_count == 0) fail("R6: the orphan second beat was not taken");
+    after = send(make_tlp(5, POSTED, 64, 1));
+    wait_sent(after, 100, "R6 next write");
+    drain();
+    expect_errors("orphan second beat");
+  endtask
+
+  // APB reset in mid-traffic
+  task automatic test_reset_apb();
+    tlp closed;
+    start_run();
+
+    start_case("APB reset in mid-traffic");
+    set_weight(5, 0);
+    set_weight(17, 9);
+    wait_image();
+    begin
+      rxc_entry_t e;
+      e.header = completion_header(321, 2, 0, 0);
+      e.not_before = edge_now;
+      rxc_directed.push_back(e);
+    end
+    wait_cycles(300);
+    apb_expect(ADDRESS_ERROR, 32'h1);
+    apb_expect(ADDRESS_ERROR_TAG, 32'd321);
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 1200;
+    closed = make_tlp(1, NON_POSTED, 0, 1, 0, 0, 2);
+    wait_cycles(200);
+    fabric_list.push_back(closed);
+    @(negedge clk_apb);
+    apb_presetn = 0;
+    model.reset_apb();
+    for (int r = 0; r < 4; r++) weight_register[r] = 32'h1111_1111;
+    for (int q = 0; q < QUEUES; q++) weight_zero_edge[q] = -1;
+    repeat (5) @(negedge clk_apb);
+    apb_presetn = 1;
+    for (int q = 0; q < QUEUES; q++) weight_of[q] = 1;
+    apb_expect(ADDRESS_ID, ID_VALUE, '1, 0, 1);
+    apb_expect(ADDRESS_WEIGHT1, 32'h1111_1111);
+    apb_expect(ADDRESS_ERROR, 0);
+    wait_sent(closed, 1500, "queue reopened by the APB reset");
+    drain();
+    traffic_mode = TRAFFIC_NONE;
+    wait_image();
+    apb_expect(ADDRESS_STATUS, 32'h3, 32'h07ff_ffff);
+    apb_expect(ADDRESS_ERROR, 0);
+  endtask
+
+  // 64-DW-class random mix
+  task automatic test_random();
+    for (int c = 0; c < CHANNELS; c++)
+      case ($urandom_range(3, 0))
+        0: set_credits(c, 0, 0, 1, 1);
+        1: set_credits(c, $urandom_range(8, 1), $urandom_range(64, 16));
+        2: set_credits(c, 0, $urandom_range(200, 16), 1, 0);
+        default: set_credits(c, 512, 8192);
+      endcase
+    start_run();
+    start_case("random mix");
+    traffic_max_payload = 64;
+    traffic_read_max = 128;
+    cpl_split_max = 5;
+    cpl_error_percent = 3;
+    blind_percent = 5;
+    fc_delay_max = 30;
+    use_queues(4'b1111);
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_left = 1800;
+    for (int i = 0; i < 6; i++) begin
+      flit_ready_percent = $urandom_range(100, 40);
+      fab_rxc_ready_percent = $urandom_range(100, 50);
+      if (i == 3) begin
+        int q = $urandom_range(31, 0);
+        set_weight(q, $urandom_range(15, 2));
+      end
+      wait_cycles(300);
+    end
+    flit_ready_percent = 100;
+    fab_rxc_ready_percent = 100;
+    drain(6000);
+    traffic_mode = TRAFFIC_NONE;
+    expect_errors("random mix");
+  endtask
+
+  // MAIN
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("TEST %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":     begin edge_limit = 8000;  test_workload(); end
+      "latency":      begin edge_limit = 5000;  test_latency(); end
+      "ordering":     begin edge_limit = 8000;  test_ordering(); end
+      "credits":      begin edge_limit = 10000; test_credits(); end
+      "tags":         begin edge_limit = 9000;  test_tags(); end
+      "backpressure": begin edge_limit = 12000; test_backpressure(); end
+      "completions":  begin edge_limit = 10000; test_completions(); end
+      "config":       begin edge_limit = 12000; test_config(); end
+      "reset_core":   begin edge_limit = 6000;  test_reset_core(); end
+      "reset_apb":    begin edge_limit = 8000;  test_reset_apb(); end
+      "random":       begin edge_limit = 12000; test_random(); end
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
