@@ -7,7 +7,7 @@ from it on the south, and completions for the block's own requests come back
 from the link layer and go north to the fabric. This note gives every port and
 register, the header fields the block reads and writes, and the outcome
 wherever two requests meet on one resource. Widths are given at
-``FUNCTIONS`` = 8, the only value built.
+``FUNCTIONS`` = 4, the value built.
 
 Clocks and resets
 -----------------
@@ -67,12 +67,13 @@ names. Queue ``q`` is ``4 * function + channel``.
    * - ``fab_tx_valid``
      - in
      - A beat is offered.
-   * - ``fab_tx_ready[31:0]``
+   * - ``fab_tx_ready[15:0]``
      - out
      - Bit ``q``: queue ``q`` accepts a beat in this cycle (see below).
    * - ``fab_tx_function[2:0]``
      - in
-     - Function of the TLP.
+     - Function of the TLP, 0 to 3. A beat naming a larger function has no
+       ready bit and is never taken.
    * - ``fab_tx_channel[1:0]``
      - in
      - 0 posted, 1 non-posted, 2 completion (ordered channel), 3 unordered.
@@ -386,16 +387,6 @@ All registers are 32 bits in the ``clk_apb`` domain. Reserved bits read 0.
      - RW
      - 0x1111_1111
      - Queues 8 to 15.
-   * - 0x018
-     - ``WEIGHT2``
-     - RW
-     - 0x1111_1111
-     - Queues 16 to 23.
-   * - 0x01C
-     - ``WEIGHT3``
-     - RW
-     - 0x1111_1111
-     - Queues 24 to 31.
    * - 0x020
      - ``STATUS``
      - RO

@@ -3,7 +3,7 @@ Hiiaka-VCS specification
 
 Hiiaka-VCS is the transmit virtual channel and unordered I/O scheduler of a
 memory-expansion device's x4 PCIe 6 and CXL 3 port. It takes TLPs from the
-device fabric into 32 queues, picks one queue head per cycle by weighted
+device fabric into 16 queues, picks one queue head per cycle by weighted
 round robin under PCIe ordering and the partner's flow-control credits, packs
 the picked TLPs into flits for the link layer, and retires the completions
 that come back for its own requests. It is one flat block, ``hiiaka_vcs``,
@@ -16,10 +16,11 @@ are built from.
 Sizing
 ------
 
-The sizing parameter is ``FUNCTIONS``, built at 8. Each function has four
+The sizing parameter is ``FUNCTIONS``, built at 4. Each function has four
 queues (posted, non-posted and completion in the ordered channel, and the
-unordered channel), so there are 32 queues, numbered ``4 * function +
-channel``.
+unordered channel), so there are 16 queues, numbered ``4 * function +
+channel``. Figures below are at ``FUNCTIONS`` = 4 unless they say
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,9 @@ channel``.
      - Value
      - Derivation
    * - queue entries
-     - 4 per queue, 128 in all
-     - header store of 128 words; ``{function, channel, slot}`` is 7 bits
+     - 4 per queue, 64 in all
+     - header store address ``{function, channel, slot}``; 64 of its 128
+       words are used
    * - payload granules
      - 128 of 64 bytes
      - four 64x256 macros, two halves of 512 bits
@@ -51,9 +53,13 @@ channel``.
      - one registered ``lnk_rxc_ready`` cycle, one bank wait and two spare
 
 The header store needs 16 entries per function, so the two 128x64 macros
-hold exactly 8 functions and the tracker word has room for 3 function bits.
-``FUNCTIONS`` can therefore range from 4 to 8. The trial synthesis and the
-decision on ``FUNCTIONS`` are recorded in the runs.
+hold at most 8 functions and the tracker word has room for 3 function bits.
+``FUNCTIONS`` can therefore range from 4 to 8, and the value in that range
+whose trial netlist lands nearest the planned 50,000 cells is built. The
+trial synthesis gave 127,086 cells (20,577 flops) at 8 and 94,213 cells
+(15,078 flops) at 4, so ``FUNCTIONS`` is 4. The parts that do not scale
+with it (the flit packer, the tag allocator and the payload buffer) hold
+most of the cells. The runs record the synthesis.
 
 Units
 -----
@@ -142,8 +148,8 @@ most one granule:
    * - 9
      - earliest ``lnk_flit`` transfer of the beat
 
-A lone TLP of up to 29 DW has the rest of its flit filled with NOPs at edge
-7, so its beat leaves at edge 9. The pick-to-flit figure is the number of
+A lone TLP of one chunk (at most 20 DW) has the rest of its flit filled
+with NOPs at edge 7, so its beat leaves at edge 9. The pick-to-flit figure is the number of
 edges from the pick edge to the ``lnk_flit`` transfer of the beat that holds
 the TLP's first byte, at most 7 by the specification. For a lone 64-byte TLP
 it is 6, and for a lone 256-byte TLP 7, because beat 0 waits for DW 29. A
@@ -296,7 +302,7 @@ Scheduler
 The pick loop
 ~~~~~~~~~~~~~
 
-The loop runs from the registered eligibility through a 32-way rotating
+The loop runs from the registered eligibility through a 16-way rotating
 priority to the pick register, and from the pick through the debit into the
 credit counters. We keep only a two-way select, a small bypass term, the
 priority and the debit inside the cycle. Everything else is computed a cycle
@@ -323,22 +329,25 @@ Weighted round robin
 
 Each queue has a weight counter, loaded from its weight. Eligible queues
 with a count above 0 go first, in rotating order starting after the last
-picked queue. When no eligible queue has a count above 0, all eligible
-queues compete in the same rotating order and every counter reloads from
-its weight in that cycle. A pick in the first group decrements the picked
-queue's counter. After reset every weight is 1 and every counter is 1.
+picked queue. When some queue is eligible but none with a count above 0,
+all eligible queues compete in the same rotating order, and every counter
+reloads from its weight on the edge of that pick. A cycle with no eligible
+queue reloads nothing. A pick in the first group decrements the picked
+queue's counter, and a pick in the second group leaves the reloaded value.
+After reset every weight is 1, every counter is 1, and the rotation starts
+at queue 0.
 
 A queue with weight 0 takes no new TLPs, because its ready bit is 0. Its
 counter reloads to 0, so the entries it already holds leave in the rounds
 where no eligible queue has a count left. This happens at least once in
-every 16 x 32 picks of other queues, so no entry waits for ever.
+every 15 x 16 picks of other queues, so no entry waits for ever.
 
 Ordering
 ~~~~~~~~
 
 Ordering in the ordered channel is held port-wide, as PCIe requires within
 one traffic class. Each entry of the posted, non-posted and completion
-queues carries a mask of the 32 posted slots (``{function, slot}``). At
+queues carries a mask of the 16 posted slots (``{function, slot}``). At
 enqueue the mask is the set of posted slots that are occupied, that is,
 taken and not yet picked, not counting the entry itself. When a posted TLP
 is picked its slot bit is cleared in every mask. A mask can only lose bits,
@@ -369,7 +378,9 @@ leaves.
    * - unordered
      - nothing
 
-With RO and IDO both set, RO applies. Posted TLPs never wait for the other
+With RO and IDO both set on a posted TLP or a completion, RO applies. On
+a non-posted request RO has no effect, so IDO applies. Unordered TLPs
+ignore both bits. Posted TLPs never wait for the other
 two channels, and TLPs of one queue leave in order. Weighted round robin
 reorders only what the table leaves free.
 
@@ -408,9 +419,10 @@ Credit hold
 
 Small TLPs could otherwise starve a large one for ever: each returned credit
 would go to another small TLP, and the large one would never see enough. So
-when the rotating order, among queues with a count above 0, reaches a queue
-whose candidate lacks only partner credits before it reaches the picked
-queue (or when nothing is picked), that channel is held for that queue. While a
+the scheduler looks, in rotating order, at the queues with a count above 0
+whose candidate is either eligible or lacks only partner credits (in the
+exact or conservative form of that cycle). If the first of them lacks
+credits, its channel is held for it. While a
 channel is held, no other queue of the channel is eligible. Other channels
 go on. The hold ends when the holding queue is picked, and at reset or an
 ``init`` of the channel. The hold is registered, so it takes effect in the
@@ -420,7 +432,7 @@ Packer credits
 ~~~~~~~~~~~~~~
 
 The packer has 8 slots. A pick takes one and the packer returns it when it
-has read the TLP's header and last granule. The check uses the same rule as
+has read the TLP's header and the last of its granules to be read. The check uses the same rule as
 the partner credits: at least 1 slot, or at least 2 if there was a pick in
 the cycle before. Link backpressure therefore stops the picks before the
 packer overflows.
@@ -428,7 +440,9 @@ packer overflows.
 Tags
 ~~~~
 
-The tag allocator keeps a 1,024-bit free map and up to four prefetched tags,
+Every non-posted TLP and every unordered TLP, read or write, is a tagged
+request. The tag allocator keeps a 1,024-bit free map and up to four
+prefetched tags,
 taken in rotating bank order so that consecutive requests use different
 banks. It searches one bank a cycle and can prefetch one tag a cycle. A
 non-posted or unordered candidate needs a prefetched tag after the last
@@ -460,8 +474,10 @@ payload halves. It sends TLPs in pick order.
 Granule reads follow the phase: in each cycle the packer reads the oldest
 unread granule, among the first four unread granules in pick order, that lies
 in the half in its read phase and whose reorder-buffer entry is free. Data go
-to a four-entry reorder buffer, and the alignment stages take them out in
-pick order. With one 64-byte TLP picked per cycle from TLPs taken one per
+to a four-entry reorder buffer, whose entry for a granule is its sequence
+number in pick order modulo 4, so the oldest unread granule always has its
+entry. The alignment stages take them out in pick order. Headers are read in
+pick order into a three-entry buffer, ahead of the alignment. With one 64-byte TLP picked per cycle from TLPs taken one per
 cycle, consecutive granules alternate halves, so one granule is read in every
 cycle.
 
@@ -474,7 +490,9 @@ carrying what does not fit into the next flit. When no other TLP is in the
 packer (no other slot in use, nothing else in the reorder buffer or stage 1)
 and a flit has begun, stage 2 fills the rest of the flit with zero DWs, which
 are NOP TLPs, on the same edge as it writes its chunk, or on the next edge
-where it has nothing to write.
+where it has nothing to write. Where the chunk overflows into the next flit,
+or the DWs to fill still belong to a beat that has not left, the fill waits
+for the next free edge.
 
 The beat register takes beat 0 (bytes 0 to 117) once DW 0 to 29 of the flit
 are written, and beat 1 once all 59 are written and beat 0 has left. A
@@ -528,7 +546,9 @@ the first cycle after the reset.
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The APB side holds an image of the 128 weight bits, copied from the
+Both handshakes are started from the APB side, so a core reset never
+disturbs one in flight, and ``clk_core`` must be faster than ``clk_apb``.
+The APB side holds an image of the 64 weight bits, copied from the
 registers when a handshake starts, and stable until it is acknowledged. It
 toggles a request, which reaches the core through a two-stage
 ``sync_cell``. The core loads the image into its weight register on the
@@ -607,9 +627,10 @@ term that is known a cycle ahead:
    * - Region
      - Wake when
    * - QM
-     - any ``fab_tx_ready`` bit will be 1, a granule is waiting in the
-       ingress register, any entry is allocated, or a configuration image
-       is about to load
+     - the core is not running, any ``fab_tx_ready`` bit is or will be 1, a
+       granule or header is waiting in the ingress register, a TLP is
+       between its beats, any entry is allocated, any granule is claimed, a
+       configuration image is about to load, or an event is pending
    * - SC
      - any entry is present, a packer slot is in use, an ``lnk_fc`` update
        arrives at the port, an enqueue is coming, a tag is being released

@@ -33,48 +33,55 @@ module apb_registers #(
     // ADDRESS DECODE
     wire [9:0] word = apb_paddr[11:2];
 
+    localparam WEIGHT_WORDS = WEIGHT_BITS / 32;
+
     wire select_id        = (word == 10'h000);
-    wire select_weight0   = (word == 10'h004);
-    wire select_weight1   = (word == 10'h005);
-    wire select_weight2   = (word == 10'h006);
-    wire select_weight3   = (word == 10'h007);
     wire select_status    = (word == 10'h008);
     wire select_error     = (word == 10'h009);
     wire select_error_tag = (word == 10'h00A);
 
-    wire select_weight = select_weight0 | select_weight1 | select_weight2 | select_weight3;
+    // Queue weights from 0x010, one register per eight queues
+    wire [WEIGHT_WORDS-1:0] select_weight_word;
+
+    genvar index;
+    generate
+        for (index = 0; index < WEIGHT_WORDS; index = index + 1) begin : g_select_weight
+            assign select_weight_word[index] = (word == 10'h004 + index);
+        end
+    endgenerate
+
+    wire select_weight = |select_weight_word;
     wire mapped        = select_id | select_weight | select_status | select_error | select_error_tag;
 
     wire setup_phase = apb_psel & ~apb_penable;
     wire write_phase = apb_psel & apb_penable & apb_pwrite;
 
     // WEIGHTS
-    reg [31:0] weight0;
-    reg [31:0] weight1;
-    reg [31:0] weight2;
-    reg [31:0] weight3;
+    reg [WEIGHT_BITS-1:0] weight_registers;
 
-    always @(posedge clk) begin
-        if (!apb_presetn) begin
-            weight0 <= WEIGHT_RESET;
-            weight1 <= WEIGHT_RESET;
-            weight2 <= WEIGHT_RESET;
-            weight3 <= WEIGHT_RESET;
-        end else if (write_phase) begin
-            if (select_weight0)
-                weight0 <= apb_pwdata;
-            if (select_weight1)
-                weight1 <= apb_pwdata;
-            if (select_weight2)
-                weight2 <= apb_pwdata;
-            if (select_weight3)
-                weight3 <= apb_pwdata;
+    generate
+        for (index = 0; index < WEIGHT_WORDS; index = index + 1) begin : g_weight
+            always @(posedge clk) begin
+                if (!apb_presetn)
+                    weight_registers[32*index +: 32] <= WEIGHT_RESET;
+                else if (write_phase & select_weight_word[index])
+                    weight_registers[32*index +: 32] <= apb_pwdata;
+            end
+        end
+    endgenerate
+
+    assign weights = weight_registers;
+
+    reg [31:0] weight_read;
+    integer    read_index;
+
+    always @(*) begin
+        weight_read = 32'd0;
+        for (read_index = 0; read_index < WEIGHT_WORDS; read_index = read_index + 1) begin
+            if (select_weight_word[read_index])
+                weight_read = weight_read | weight_registers[32*read_index +: 32];
         end
     end
-
-    wire [127:0] weight_registers = {weight3, weight2, weight1, weight0};
-
-    assign weights = weight_registers[WEIGHT_BITS-1:0];
 
     // STATUS, ERROR AND ERROR_TAG
     // A snapshot event wins over a write of 1 to the same bit.
@@ -107,10 +114,7 @@ module apb_registers #(
     wire [31:0] status_word = {5'd0, status_tags_in_use, 14'd0, image_current, status_running};
 
     wire [31:0] read_value = ({32{select_id}}        & BLOCK_ID)
-                           | ({32{select_weight0}}   & weight0)
-                           | ({32{select_weight1}}   & weight1)
-                           | ({32{select_weight2}}   & weight2)
-                           | ({32{select_weight3}}   & weight3)
+                           | weight_read
                            | ({32{select_status}}    & status_word)
                            | ({32{select_error}}     & {27'd0, error_flags})
                            | ({32{select_error_tag}} & {22'd0, error_tag});

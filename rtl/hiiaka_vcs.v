@@ -215,7 +215,7 @@ module hiiaka_vcs #(
 
     always @(posedge core_clock) begin
         enable_qm <= core_reset | reset_qm | qm_wake;
-        enable_sc <= core_reset | reset_sc | sc_wake | transfer_possible;
+        enable_sc <= core_reset | reset_sc | sc_wake | transfer_possible | tag_busy;
         enable_pk <= core_reset | reset_pk | pk_wake | any_present;
         enable_tb <= {4{core_reset}} | reset_tb | tb_wake;
     end

@@ -1,0 +1,94 @@
+# DESIGN
+DESIGN_TOP    ?= hiiaka_vcs
+FUNCTIONS     ?= 8
+DESIGN_JSON   ?= design.json
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FUNC_SDC      ?= constraints/func.sdc
+
+# TOOLS
+FLOW_BUILD    ?= build/flow
+FLOW_THREADS  ?= 4
+YOSYS         ?= yosys
+OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
+OPENROAD_RUN   = $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# KIT
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       ?= $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       ?= $(PLATFORM_DIR)/lef
+MACRO_NAMES   ?= fakeram7_64x256 fakeregfile_128x64 fakeram7_256x34
+
+# SYNTHESIS
+CLOCK_PERIOD_PS ?= 1250
+SYNTH_LOGIC_VT  ?= L R
+SYNTH_FLOP_VT   ?= L
+
+# FLOORPLAN
+CORE_UTILIZATION ?= 0.54
+ASPECT_RATIO     ?= 5
+PAYLOAD_CHANNEL  ?= 32
+TRACKER_CHANNEL  ?= 8
+HEADER_CHANNEL   ?= 12
+MACRO_HALO       ?= 2
+LOGIC_BAND_MIN   ?= 28
+
+# PLACEMENT
+PLACE_DENSITY    ?= 0.62
+SETUP_MARGIN_PS  ?= 0
+
+# CHECKS
+SCAN_SHARE_MIN   ?= 0.99
+
+export DESIGN_TOP FUNCTIONS RTL_FILES FUNC_SDC FLOW_BUILD FLOW_THREADS
+export PLATFORM_DIR LIB_DIR LEF_DIR MACRO_NAMES
+export CLOCK_PERIOD_PS SYNTH_LOGIC_VT SYNTH_FLOP_VT
+export CORE_UTILIZATION ASPECT_RATIO PAYLOAD_CHANNEL TRACKER_CHANNEL HEADER_CHANNEL MACRO_HALO LOGIC_BAND_MIN
+export PLACE_DENSITY SETUP_MARGIN_PS SCAN_SHARE_MIN
+
+FLOW_SETUP = flow/setup.tcl
+
+# Runs a command into a stage log and shows the end of the log if it fails.
+define logged
+mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: flow synth floorplan pdn place place-image check-floorplan early flow-clean
+
+flow: place place-image check-floorplan
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb
+place-image: $(FLOW_BUILD)/reports/place.png
+
+$(FLOW_BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
+	$(call logged,synth,TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETUP) $(FUNC_SDC)
+	$(call logged,floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+	$(call logged,pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_SETUP) $(FUNC_SDC)
+	$(call logged,place,$(OPENROAD_RUN) flow/place.tcl)
+
+$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/place.odb flow/image.py
+	$(call logged,image,$(KLAYOUT) -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/place.def \
+	  -rd lefs="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)" \
+	  -rd png=$(FLOW_BUILD)/reports/place.png)
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	@$(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+
+early: $(FLOW_BUILD)/place.odb
+	signoff run signoff/hiiaka_vcs.toml --early $(FLOW_BUILD)/place.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

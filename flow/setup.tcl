@@ -1,0 +1,66 @@
+set build    $::env(FLOW_BUILD)
+set reports  $build/reports
+set lib_dir  $::env(LIB_DIR)
+set lef_dir  $::env(LEF_DIR)
+set macros   $::env(MACRO_NAMES)
+file mkdir $reports
+set_thread_count $::env(FLOW_THREADS)
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# The kit's FF view of the RVT simple cells is a later release whose XOR,
+# XNOR and half adder arcs differ from the SS view.
+suppress_message STA 1111
+
+# CORNERS
+# The standard cells are read first, so that the session's units are ps and fF.
+# The macros have only a typical view, which serves both corners.
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_$date.lib*]
+    }
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# CELLS KEPT OUT OF REPAIR
+proc set_repair_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+}
+
+proc read_stage_sdc {file} {
+  tee -variable messages [list read_sdc $file]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages found]} {
+    error "constraints in $file: $found"
+  }
+}
+
+proc set_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Every endpoint must have a check against a clock, or a bound of its own.
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    error "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+proc report_timing_summary {name} {
+  global reports
+  set file $reports/$name.timing.txt
+  set summary [open $file w]
+  foreach corner {slow fast} {
+    puts $summary [format "%-4s  setup wns %8.1f ps tns %10.1f ps  hold wns %8.1f ps tns %10.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $summary
+  tee -file $file -append -quiet { report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 }
+  tee -file $file -append -quiet { report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 }
+  tee -file $file -append -quiet { report_checks -path_delay min -corner fast -digits 1 }
+  tee -file $file -append -quiet { report_design_area }
+}

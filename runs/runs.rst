@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are at the slow
+corner (hold also at the fast corner where given), in ps. Area is the
+standard-cell area in um2 without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - trial synthesis, FUNCTIONS = 8
+     - 68856f1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,501
+   * - trial synthesis, FUNCTIONS = 4
+     - 68856f1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,372
