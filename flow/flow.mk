@@ -1,6 +1,6 @@
 # DESIGN
 DESIGN_TOP    ?= hiiaka_vcs
-FUNCTIONS     ?= 8
+FUNCTIONS     ?= 4
 DESIGN_JSON   ?= design.json
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC      ?= constraints/func.sdc

@@ -2,8 +2,10 @@
 
 package hiiaka_vcs_model_pkg;
 
-  localparam int FUNCTIONS = 8;
+  localparam int FUNCTIONS = 4;
   localparam int QUEUES = 4 * FUNCTIONS;
+  localparam int WEIGHT_REGISTERS = QUEUES / 8;
+  localparam int WEIGHT_SLOTS = 4;                // 0x010 to 0x01C, room for 8 functions
   localparam int TAGS = 1024;
   localparam int CHANNELS = 4;
 

@@ -1,6 +1,6 @@
 // Transmit virtual channel and unordered I/O scheduler of one x4 port.
 module hiiaka_vcs #(
-    parameter FUNCTIONS = 8
+    parameter FUNCTIONS = 4
 ) (
     // CLOCKS AND RESETS
     input  wire                       clk_core,

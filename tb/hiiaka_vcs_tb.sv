@@ -26,7 +26,7 @@ module hiiaka_vcs_tb;
   // DEVICE UNDER TEST
 
   logic fab_tx_valid = 0;
-  wire [31:0] fab_tx_ready;
+  wire [QUEUES-1:0] fab_tx_ready;
   logic [2:0] fab_tx_function = '0;
   logic [1:0] fab_tx_channel = '0;
   logic fab_tx_first = 0;
@@ -131,7 +131,7 @@ module hiiaka_vcs_tb;
   longint open_edge;
   int weight_of[QUEUES];
   longint weight_zero_edge[QUEUES];
-  bit [31:0] weight_register[4];
+  bit [31:0] weight_register[WEIGHT_REGISTERS];
   int serial_next = 1;
   int last_offer_queue = -1;
 
@@ -219,6 +219,12 @@ module hiiaka_vcs_tb;
   int fab_rxc_ready_percent = 100;
   longint rxc_low_until = -1;
   bit rxc_ready_fell;
+  bit north_prev_valid;
+  bit north_prev_taken;
+  bit [2:0] north_prev_function;
+  bit [127:0] north_prev_header;
+  bit north_prev_last;
+  bit north_prev_error;
   int completion_latency_max = -1;
   bit measure_completions;
 
@@ -328,7 +334,7 @@ module hiiaka_vcs_tb;
 
   // QUEUE SETS
 
-  function automatic void use_queues(int channel_mask, int function_mask = 8'hff);
+  function automatic void use_queues(int channel_mask, int function_mask = -1);
     traffic_queues.delete();
     for (int q = 0; q < QUEUES; q++)
       if (channel_mask[q % 4] && function_mask[q / 4]) traffic_queues.push_back(q);
@@ -386,9 +392,11 @@ module hiiaka_vcs_tb;
     end
     if (expect_quiet_outputs && (lnk_flit_valid || fab_rxc_valid))
       fail("lnk_flit_valid or fab_rxc_valid raised with nothing to send");
+    if (!scan_mode && scan_out !== '0) fail($sformatf("scan_out is %04h in functional mode", scan_out));
 
     // TRANSFERS
-    if (fab_tx_valid && fab_tx_ready[4 * fab_tx_function + fab_tx_channel]) fabric_taken(void_window || quiet);
+    if (fab_tx_valid && fab_tx_function < FUNCTIONS && fab_tx_ready[4 * fab_tx_function + fab_tx_channel])
+      fabric_taken(void_window || quiet);
     if (lnk_flit_valid && lnk_flit_ready && !void_window) flit_beat();
     if (lnk_rxc_valid && lnk_rxc_ready) completion_taken(void_window || quiet);
     if (fab_rxc_valid && fab_rxc_ready && !void_window) north_taken();
@@ -396,6 +404,7 @@ module hiiaka_vcs_tb;
 
     if (!void_window && !quiet) check_ready_bits();
     check_flit_stability(void_window);
+    check_north_stability(void_window);
     edge_now++;
   endfunction
 
@@ -794,6 +803,20 @@ module hiiaka_vcs_tb;
     end
   endfunction
 
+  function automatic void check_north_stability(bit void_window);
+    if (!void_window && !core_in_reset && north_prev_valid && !north_prev_taken &&
+        (!fab_rxc_valid || fab_rxc_function != north_prev_function ||
+         fab_rxc_header != north_prev_header || fab_rxc_last != north_prev_last ||
+         fab_rxc_error != north_prev_error))
+      fail("fab_rxc completion changed or dropped while fab_rxc_ready was low");
+    north_prev_valid = fab_rxc_valid && !void_window;
+    north_prev_taken = fab_rxc_ready;
+    north_prev_function = fab_rxc_function;
+    north_prev_header = fab_rxc_header;
+    north_prev_last = fab_rxc_last;
+    north_prev_error = fab_rxc_error;
+  endfunction
+
   function automatic void north_taken();
     north_completion n = model.completion_out(fab_rxc_function, fab_rxc_header, fab_rxc_last,
                                               fab_rxc_error);
@@ -882,7 +905,7 @@ module hiiaka_vcs_tb;
   endtask
 
   function automatic void check_idle();
-    bit [31:0] open_mask = 0;
+    bit [QUEUES-1:0] open_mask = 0;
     for (int q = 0; q < QUEUES; q++) if (weight_of[q] != 0) open_mask[q] = 1;
     if ((fab_tx_ready & open_mask) != open_mask)
       fail($sformatf("idle block: fab_tx_ready %08h, expected %08h", fab_tx_ready, open_mask));
@@ -944,7 +967,7 @@ module hiiaka_vcs_tb;
   endtask
 
   task automatic write_weights();
-    for (int r = 0; r < 4; r++) apb_write(ADDRESS_WEIGHT0 + 12'(4 * r), weight_register[r]);
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) apb_write(ADDRESS_WEIGHT0 + 12'(4 * r), weight_register[r]);
   endtask
 
   // The fabric stops offering a queue before its weight drops to 0.
@@ -1010,6 +1033,7 @@ module hiiaka_vcs_tb;
       withheld_data[c] = 0;
     end
     open_queue = -1;
+    north_prev_valid = 0;
   endtask
 
   task automatic core_reset_release(bit init_credits = 1);
@@ -1039,7 +1063,7 @@ module hiiaka_vcs_tb;
       weight_of[q] = 1;
       weight_zero_edge[q] = -1;
     end
-    for (int r = 0; r < 4; r++) weight_register[r] = 32'h1111_1111;
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) weight_register[r] = 32'h1111_1111;
     for (int c = 0; c < CHANNELS; c++) set_credits(c, 256, 4096);
     rst_core_n = 0;
     apb_presetn = 0;
@@ -1060,7 +1084,7 @@ module hiiaka_vcs_tb;
   endfunction
 
   // Leaves a channel with its credits used up and returns withheld.
-  task automatic stall_channel(int channel, int filler_function = 7);
+  task automatic stall_channel(int channel, int filler_function = FUNCTIONS - 1);
     tlp filler;
     fc_withhold[channel] = 1;
     fc_config[channel].header = 1;
@@ -1179,19 +1203,19 @@ module hiiaka_vcs_tb;
     list.push_back(make_tlp(1, POSTED, 16));
     list.push_back(make_tlp(2, POSTED, 16, 1));
     list.push_back(make_tlp(3, POSTED, 0, 1));
-    list.push_back(make_tlp(4, COMPLETION, 16));
-    list.push_back(make_tlp(5, COMPLETION, 0));
-    list.push_back(make_tlp(6, NON_POSTED, 16));
-    list.push_back(make_tlp(7, NON_POSTED, 0, 1, 0, 0, 16));
+    list.push_back(make_tlp(4 % FUNCTIONS, COMPLETION, 16));
+    list.push_back(make_tlp(5 % FUNCTIONS, COMPLETION, 0));
+    list.push_back(make_tlp(6 % FUNCTIONS, NON_POSTED, 16));
+    list.push_back(make_tlp(FUNCTIONS - 1, NON_POSTED, 0, 1, 0, 0, 16));
     list.push_back(make_tlp(0, UNORDERED, 16, 1));
     list.push_back(make_tlp(1, UNORDERED, 0, 1, 0, 0, 8));
     list.push_back(make_tlp(2, NON_POSTED, 0, 0));
-    for (int i = 0; i < 4; i++) list.push_back(make_tlp(3 + i, NON_POSTED, 0, 1, 0, 0, 1));
-    list.push_back(make_tlp(7, POSTED, 13));
-    list.push_back(make_tlp(7, UNORDERED, 1));
-    list.push_back(make_tlp(6, COMPLETION, 32));
-    list.push_back(make_tlp(5, POSTED, 64, 1));
-    list.push_back(make_tlp(4, UNORDERED, 48, 1));
+    for (int i = 0; i < 4; i++) list.push_back(make_tlp((3 + i) % FUNCTIONS, NON_POSTED, 0, 1, 0, 0, 1));
+    list.push_back(make_tlp(FUNCTIONS - 1, POSTED, 13));
+    list.push_back(make_tlp(FUNCTIONS - 1, UNORDERED, 1));
+    list.push_back(make_tlp(6 % FUNCTIONS, COMPLETION, 32));
+    list.push_back(make_tlp(5 % FUNCTIONS, POSTED, 64, 1));
+    list.push_back(make_tlp(4 % FUNCTIONS, UNORDERED, 48, 1));
     foreach (list[i]) begin
       t = send(list[i]);
       wait_sent(t, 100, "latency");
@@ -1203,7 +1227,8 @@ module hiiaka_vcs_tb;
     cpl_split_max = 2;
     cpl_hold = 1;
     list.delete();
-    for (int i = 0; i < 8; i++) list.push_back(send(make_tlp(i, i % 2 ? UNORDERED : NON_POSTED, 0, 1, 0, 0, 32)));
+    for (int i = 0; i < 8; i++)
+      list.push_back(send(make_tlp(i % FUNCTIONS, i % 2 ? UNORDERED : NON_POSTED, 0, 1, 0, 0, 32)));
     foreach (list[i]) wait_sent(list[i], 200, "read");
     wait_cycles(10);
     cpl_hold = 0;
@@ -1231,7 +1256,7 @@ module hiiaka_vcs_tb;
 
   // O4, R1 and an ordering mix
   task automatic test_ordering();
-    tlp p, c_plain, c_relaxed, c_id, c_own, n_id, n_relaxed, u, p1, n, p3, filler;
+    tlp p, c_plain, c_relaxed, c_id, c_own, n_id, n_relaxed, u, p0, p1, n, p3, filler;
     start_run();
 
     start_case("O4 completion against an older posted write of another function");
@@ -1260,18 +1285,28 @@ module hiiaka_vcs_tb;
 
     start_case("R1 read behind posted P1 while P3 with IDO may pass");
     stall_channel(POSTED);
+    p0 = send(make_tlp(0, POSTED, 8));
     p1 = send(make_tlp(0, POSTED, 8));
     n = send(make_tlp(0, NON_POSTED, 0, 1, 0, 0, 2));
     p3 = send(make_tlp(1, POSTED, 8, 0, 0, 1));
     wait_taken(p3, 100, "R1");
     wait_cycles(120);
     if (n.emit_edge != 0) fail("R1: the read passed P1");
+
+    // P0 holds the posted channel and takes the first header credit. The
+    // rotation then starts after queue 0, so P3 reaches the credit hold
+    // ahead of P1 and gets the second credit.
     send_return(POSTED, 1, 2);
+    wait_sent(p0, 60, "R1 P0");
     wait_cycles(60);
     send_return(POSTED, 1, 2);
+    wait_sent(p3, 60, "R1 P3 with IDO past P1");
     wait_cycles(60);
+    if (p1.emit_edge != 0) fail("R1: P1 took the second header credit ahead of P3 with IDO");
+    else if (n.emit_edge != 0) fail("R1: the read passed P1 after P3 left");
     release_withheld(POSTED);
     drain();
+    if (p3.emit_edge > p1.emit_edge) fail("R1: P3 with IDO did not pass P1");
     if (n.emit_edge < p1.emit_edge) fail("R1: the read left before P1");
 
     start_case("ordering mix with RO and IDO and posted stalls");
@@ -1314,7 +1349,7 @@ module hiiaka_vcs_tb;
 
     start_case("O3 credit burst over 16 queued 128-byte posted writes");
     stall_channel(POSTED);
-    for (int i = 0; i < 16; i++) list.push_back(send(make_tlp(i % 4, POSTED, 32, i % 2)));
+    for (int i = 0; i < 16; i++) list.push_back(send(make_tlp(i % FUNCTIONS, POSTED, 32, i % 2)));
     wait_cycles(80);
     flit_low_until = edge_now + 150;
     send_return(POSTED, 64, 512);
@@ -1340,7 +1375,7 @@ module hiiaka_vcs_tb;
     wait_taken(read1, 100, "L1");
     sent_before = model.emit_count;
     list.delete();
-    for (int i = 0; i < 20; i++) list.push_back(send(make_tlp(i % 8, POSTED, 8)));
+    for (int i = 0; i < 20; i++) list.push_back(send(make_tlp(i % FUNCTIONS, POSTED, 8)));
     foreach (list[i]) wait_sent(list[i], 300, "L1 posted");
     if (read1.emit_edge != 0) fail("L1: the read left without NP credits");
     release_withheld(NON_POSTED);
@@ -1352,7 +1387,7 @@ module hiiaka_vcs_tb;
     fc_config[POSTED].data = 16;
     send_init(POSTED);
     wait_cycles(6);
-    use_queues(4'b0001, 8'hfe);
+    use_queues(4'b0001, ~1);
     traffic_mode = TRAFFIC_ROTATE;
     traffic_payload = 4;
     traffic_id_based = 1;
@@ -1429,7 +1464,7 @@ module hiiaka_vcs_tb;
     int counts[4];
     int base[4];
     int total;
-    int queues[4] = '{0, 4, 8, 12};
+    int queues[4];
     tlp first_write, second_write;
     longint first_edge;
     set_credits(POSTED, 0, 0, 1, 1);
@@ -1438,10 +1473,10 @@ module hiiaka_vcs_tb;
     // Over about 450 picks of four saturated queues with weights 1 to 4,
     // each share must lie within 0.05 of weight / 10.
     start_case("weighted round robin shares under link backpressure");
-    set_weight(0, 1);
-    set_weight(4, 2);
-    set_weight(8, 3);
-    set_weight(12, 4);
+    foreach (queues[i]) begin
+      queues[i] = 4 * (i * FUNCTIONS / 4) + POSTED;
+      set_weight(queues[i], i + 1);
+    end
     wait_image();
     traffic_queues.delete();
     foreach (queues[i]) traffic_queues.push_back(queues[i]);
@@ -1512,6 +1547,10 @@ module hiiaka_vcs_tb;
     traffic_left = 0;
     wait_cycles(20);
     $display("R2: %0d TLPs of 256 bytes held by stalled channels", model.queued_total());
+    // Two channels stop claiming at 112 shared plus 2 x 4 reserved granules.
+    if (model.queued_total() != 30)
+      fail($sformatf("R2: %0d TLPs of 256 bytes held, expected 30 with the shared granules full",
+                     model.queued_total()));
     first_write = send(make_tlp(0, POSTED, 64, 1));
     wait_taken(first_write, 40, "R2 first beat");
     first_edge = edge_now;
@@ -1592,7 +1631,8 @@ module hiiaka_vcs_tb;
     start_case("O1 runs of completions to one tag and alternating tags of one bank");
     cpl_hold = 1;
     big = send(make_tlp(0, NON_POSTED, 0, 1, 0, 0, 64));
-    for (int i = 0; i < 8; i++) reads.push_back(send(make_tlp(1 + i % 7, i % 2 ? UNORDERED : NON_POSTED, 0, 1, 0, 0, 32)));
+    for (int i = 0; i < 8; i++)
+      reads.push_back(send(make_tlp(1 + i % (FUNCTIONS - 1), i % 2 ? UNORDERED : NON_POSTED, 0, 1, 0, 0, 32)));
     wait_sent(big, 100, "O1");
     foreach (reads[i]) wait_sent(reads[i], 100, "O1");
     wait_cycles(4);
@@ -1648,14 +1688,15 @@ module hiiaka_vcs_tb;
 
     start_case("O2 1 KB read returning as 16 completions while requests take tags of its bank");
     cpl_hold = 1;
-    big = send(make_tlp(4, UNORDERED, 0, 1, 0, 0, 256));
+    big = send(make_tlp(FUNCTIONS - 1, UNORDERED, 0, 1, 0, 0, 256));
     wait_sent(big, 100, "O2");
     wait_cycles(4);
     held_streams.delete();
     cpl_hold = 0;
     s = make_stream(big, big.tag, 16, 0, 1);
     reads.delete();
-    for (int i = 0; i < 32; i++) reads.push_back(send(make_tlp(i % 8, i % 3 ? NON_POSTED : UNORDERED, 0, 1, 0, 0, 2)));
+    for (int i = 0; i < 32; i++)
+      reads.push_back(send(make_tlp(i % FUNCTIONS, i % 3 ? NON_POSTED : UNORDERED, 0, 1, 0, 0, 2)));
     wait_cycles(6);
     foreach (s.pieces[i]) begin
       rxc_entry_t e;
@@ -1683,14 +1724,17 @@ module hiiaka_vcs_tb;
 
   // Registers, weight changes in mid-traffic, L5
   task automatic test_config();
-    bit [11:0] holes[6] = '{12'h004, 12'h00c, 12'h02c, 12'h030, 12'h100, 12'hffc};
+    bit [11:0] holes[$] = '{12'h004, 12'h00c, 12'h02c, 12'h030, 12'h100, 12'hffc};
     tlp held[$];
+    int closed_function = FUNCTIONS - 1;
+    int closed_queue = 4 * closed_function + POSTED;
+    for (int r = WEIGHT_REGISTERS; r < WEIGHT_SLOTS; r++) holes.push_back(ADDRESS_WEIGHT0 + 12'(4 * r));
     start_run();
 
     start_case("register reset values and map");
     apb_expect(ADDRESS_ID, ID_VALUE);
     apb_expect(ADDRESS_ID | 12'h003, ID_VALUE);
-    for (int r = 0; r < 4; r++) apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h1111_1111);
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h1111_1111);
     apb_expect(ADDRESS_STATUS, 32'h3);
     apb_expect(ADDRESS_ERROR, 0);
     apb_expect(ADDRESS_ERROR_TAG, 0);
@@ -1700,6 +1744,7 @@ module hiiaka_vcs_tb;
       apb_write(hole, 32'hffff_ffff, 1);
       apb_expect(hole, 0, '1, 1);
     end
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h1111_1111);
     apb_write(ADDRESS_ID, 32'h0);
     apb_expect(ADDRESS_ID, ID_VALUE);
     apb_write(ADDRESS_STATUS, 32'hffff_ffff);
@@ -1707,45 +1752,63 @@ module hiiaka_vcs_tb;
     apb_expect(ADDRESS_ERROR_TAG, 0);
     apb_write(ADDRESS_ERROR, 32'hffff_ffff);
     apb_expect(ADDRESS_ERROR, 0);
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) begin
       apb_write(ADDRESS_WEIGHT0 + 12'(4 * r) + 12'(r), 32'h5a5a_a5a5 ^ 32'(r));
       apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h5a5a_a5a5 ^ 32'(r));
     end
-    for (int r = 0; r < 4; r++) apb_write(ADDRESS_WEIGHT0 + 12'(4 * r), weight_register[r]);
+    write_weights();
+    foreach (holes[i]) apb_expect(holes[i], 0, '1, 1);
     wait_image();
     apb_expect(ADDRESS_STATUS, 32'h3, 32'h07ff_ffff);
+
+    // Such a beat has no ready bit. It is offered for a while and then
+    // withdrawn, which the fabric rules do not otherwise allow.
+    if (FUNCTIONS < 8) begin
+      start_case("beats naming functions without queues");
+      expect_quiet_outputs = 1;
+      for (int f = FUNCTIONS; f < 8; f++) begin
+        present(make_tlp(f, f % 4, 8), 0);
+        wait_cycles(30);
+        offer = null;
+        wait_cycles(1);
+      end
+      wait_cycles(60);
+      expect_quiet_outputs = 0;
+      check_idle();
+      expect_errors("beats naming functions without queues");
+    end
 
     start_case("weight changes in mid-traffic");
     use_queues(4'b1111);
     traffic_mode = TRAFFIC_RANDOM;
     traffic_left = 1000;
     for (int i = 0; i < 4; i++) begin
-      for (int r = 0; r < 4; r++)
+      for (int r = 0; r < WEIGHT_REGISTERS; r++)
         for (int k = 0; k < 8; k++) weight_register[r][4*k +: 4] = 4'($urandom_range(15, 1));
       write_weights();
       for (int q = 0; q < QUEUES; q++) begin
         weight_of[q] = weight_register[q / 8][4 * (q % 8) +: 4];
         weight_zero_edge[q] = -1;
       end
-      set_weight($urandom_range(31, 0), 0);
+      set_weight($urandom_range(QUEUES - 1, 0), 0);
       wait_cycles(200);
     end
     for (int q = 0; q < QUEUES; q++) if (weight_of[q] == 0) set_weight(q, 1);
     drain();
     traffic_mode = TRAFFIC_NONE;
-    for (int r = 0; r < 4; r++) weight_register[r] = 32'h1111_1111;
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) weight_register[r] = 32'h1111_1111;
     write_weights();
     for (int q = 0; q < QUEUES; q++) weight_of[q] = 1;
     wait_image();
 
     start_case("L5 weight 0 on a posted queue that holds entries");
-    stall_channel(POSTED, 6);
-    for (int i = 0; i < 4; i++) held.push_back(send(make_tlp(3, POSTED, 16)));
+    stall_channel(POSTED, FUNCTIONS - 2);
+    for (int i = 0; i < 4; i++) held.push_back(send(make_tlp(closed_function, POSTED, 16)));
     foreach (held[i]) wait_taken(held[i], 100, "L5");
-    set_weight(12, 0);
+    set_weight(closed_queue, 0);
     wait_image();
     wait_cycles(WEIGHT_SETTLE);
-    use_queues(4'b1110, 8'hf7);
+    use_queues(4'b1110, ~(1 << closed_function));
     traffic_order_percent = 100;
     traffic_mode = TRAFFIC_RANDOM;
     traffic_left = 600;
@@ -1756,7 +1819,7 @@ module hiiaka_vcs_tb;
     drain();
     traffic_mode = TRAFFIC_NONE;
     traffic_order_percent = 30;
-    set_weight(12, 1);
+    set_weight(closed_queue, 1);
     wait_image();
     apb_expect(ADDRESS_STATUS, 32'h3, 32'h07ff_ffff);
   endtask
@@ -1808,7 +1871,7 @@ module hiiaka_vcs_tb;
 
     start_case("R6 core reset between the two beats of a 256-byte write");
     hold_second = 1;
-    open_write = send(make_tlp(5, POSTED, 64, 1));
+    open_write = send(make_tlp(FUNCTIONS - 1, POSTED, 64, 1));
     wait_taken(open_write, 60, "R6");
     wait_cycles(4);
     core_reset_assert();
@@ -1818,7 +1881,7 @@ module hiiaka_vcs_tb;
     wait_running();
     wait_cycles(30);
     if (model.orphan_count == 0) fail("R6: the orphan second beat was not taken");
-    after = send(make_tlp(5, POSTED, 64, 1));
+    after = send(make_tlp(FUNCTIONS - 1, POSTED, 64, 1));
     wait_sent(after, 100, "R6 next write");
     drain();
     expect_errors("orphan second beat");
@@ -1830,8 +1893,8 @@ module hiiaka_vcs_tb;
     start_run();
 
     start_case("APB reset in mid-traffic");
-    set_weight(5, 0);
-    set_weight(17, 9);
+    set_weight(4 + NON_POSTED, 0);
+    set_weight(QUEUES / 2 + NON_POSTED, 9);
     wait_image();
     begin
       rxc_entry_t e;
@@ -1851,13 +1914,13 @@ module hiiaka_vcs_tb;
     @(negedge clk_apb);
     apb_presetn = 0;
     model.reset_apb();
-    for (int r = 0; r < 4; r++) weight_register[r] = 32'h1111_1111;
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) weight_register[r] = 32'h1111_1111;
     for (int q = 0; q < QUEUES; q++) weight_zero_edge[q] = -1;
     repeat (5) @(negedge clk_apb);
     apb_presetn = 1;
     for (int q = 0; q < QUEUES; q++) weight_of[q] = 1;
     apb_expect(ADDRESS_ID, ID_VALUE, '1, 0, 1);
-    apb_expect(ADDRESS_WEIGHT1, 32'h1111_1111);
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h1111_1111);
     apb_expect(ADDRESS_ERROR, 0);
     wait_sent(closed, 1500, "queue reopened by the APB reset");
     drain();
@@ -1891,7 +1954,7 @@ module hiiaka_vcs_tb;
       flit_ready_percent = $urandom_range(100, 40);
       fab_rxc_ready_percent = $urandom_range(100, 50);
       if (i == 3) begin
-        int q = $urandom_range(31, 0);
+        int q = $urandom_range(QUEUES - 1, 0);
         set_weight(q, $urandom_range(15, 2));
       end
       wait_cycles(300);
