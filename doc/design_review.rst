@@ -31,8 +31,9 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
      - A long multi-completion stream keeps one bank busy while two
        allocations to that bank arrive, and the one-entry buffer loses one.
      - high
-     - Allocation writes go ahead of completion reads. A request is eligible
-       only while its tag's bank has no allocation waiting.
+     - Allocation writes go ahead of completion reads. A two-entry
+       allocation register per bank, and a request is eligible only while
+       fewer than two allocations are on their way to its tag's bank.
      - bench ``test=tags``, case O2
    * - O3
      - A credit burst lets sixteen posted writes be picked at one per cycle

@@ -255,9 +255,10 @@ later. The conflict rules are:
 - Any other completion is issued only in a cycle whose read edge has no
   write-back due in its bank. It waits in the skid buffer, and the ones
   behind it wait too, so completions stay in order.
-- An allocation write waits in the bank's one-entry allocation register and
-  is written on the first edge with no write-back due, ahead of any new
-  completion read. The bank reports ``alloc_waiting`` while it holds one.
+- An allocation write waits in the bank's two-entry allocation register and
+  is written, oldest first, on the first edge with no read and no
+  write-back, ahead of any new completion read. The bank reports
+  ``alloc_waiting`` while it holds at least one.
 
 The banks are single-port, so a read edge and a write edge never coincide
 in one bank. The SRAM wrappers hold chip enable and write enable low while
@@ -320,7 +321,7 @@ A candidate is eligible when all of the following hold:
 - the partner has the credits (below),
 - the packer has a free slot (below),
 - for a non-posted or unordered request, a prefetched tag is available and
-  that tag's bank has no allocation write waiting,
+  fewer than two allocations are on their way to that tag's bank,
 - its channel is not held for another queue (credit hold, below),
 - its channel had no ``lnk_fc_init`` in the last two cycles.
 
@@ -333,7 +334,10 @@ picked queue. When some queue is eligible but none with a count above 0,
 all eligible queues compete in the same rotating order, and every counter
 reloads from its weight on the edge of that pick. A cycle with no eligible
 queue reloads nothing. A pick in the first group decrements the picked
-queue's counter, and a pick in the second group leaves the reloaded value.
+queue's counter. A pick in the second group opens the new round, so its
+queue reloads to its weight minus 1 (0 for weight 0) and every other queue
+to its weight. Each backlogged queue then takes exactly its weight in
+picks per round.
 After reset every weight is 1, every counter is 1, and the rotation starts
 at queue 0.
 
@@ -446,10 +450,10 @@ prefetched tags,
 taken in rotating bank order so that consecutive requests use different
 banks. It searches one bank a cycle and can prefetch one tag a cycle. A
 non-posted or unordered candidate needs a prefetched tag after the last
-pick: at least one, or at least two if the last pick took one. The tag's
-bank must have no allocation waiting. A bank counts as waiting from the pick
-of a request with one of its tags until the bank has written the
-allocation. A released tag returns to the free map on the edge after the
+pick: at least one, or at least two if the last pick took one. Fewer than
+two allocations may be on their way to the tag's bank, counting the one in
+the pick register. An allocation counts from its pick until the bank has
+written it. A released tag returns to the free map on the edge after the
 completion that frees it.
 
 Stalls and bypasses
@@ -477,7 +481,10 @@ in the half in its read phase and whose reorder-buffer entry is free. Data go
 to a four-entry reorder buffer, whose entry for a granule is its sequence
 number in pick order modulo 4, so the oldest unread granule always has its
 entry. The alignment stages take them out in pick order. Headers are read in
-pick order into a three-entry buffer, ahead of the alignment. With one 64-byte TLP picked per cycle from TLPs taken one per
+pick order into an eight-entry buffer, one entry per slot, ahead of the
+alignment. A queue entry stays allocated until its header is read, so a
+shallower buffer would hold entries of backlogged queues and upset the
+weights under link backpressure. With one 64-byte TLP picked per cycle from TLPs taken one per
 cycle, consecutive granules alternate halves, so one granule is read in every
 cycle.
 
@@ -1004,7 +1011,7 @@ Parameter ``BANK``.
    * - ``alloc_waiting``
      - out
      - 1
-     - registered; the allocation register is full
+     - registered; the allocation register holds an allocation
    * - ``alloc_written``
      - out
      - 1

@@ -1,5 +1,7 @@
 // Packer stage 1: header buffer, granule reorder buffer and the chunk register.
-module flit_aligner (
+module flit_aligner #(
+    parameter HEADER_ENTRIES = 8
+) (
     input  wire         clk,
     input  wire         rst,
 
@@ -12,7 +14,7 @@ module flit_aligner (
     input  wire [1:0]   granule_capture_entry,
     input  wire [511:0] payload_read_data,
 
-    output wire [1:0]   header_count,
+    output wire [3:0]   header_count,
     output wire [5:0]   consumed,             // sequence number of the next granule to align
     output wire         idle,
 
@@ -23,12 +25,12 @@ module flit_aligner (
 );
 
     // HEADER BUFFER
-    reg  [383:0] header_store;
-    reg  [2:0]   header_four;               // 4-DW header
-    reg  [20:0]  header_payload;            // payload DWs, 0 to 64
-    reg  [2:0]   header_head;               // one-hot read pointer
-    reg  [2:0]   header_tail;               // one-hot write pointer
-    reg  [1:0]   header_used;
+    reg  [128*HEADER_ENTRIES-1:0] header_store;
+    reg  [HEADER_ENTRIES-1:0]     header_four;          // 4-DW header
+    reg  [7*HEADER_ENTRIES-1:0]   header_payload;       // payload DWs, 0 to 64
+    reg  [HEADER_ENTRIES-1:0]     header_head;          // one-hot read pointer
+    reg  [HEADER_ENTRIES-1:0]     header_tail;          // one-hot write pointer
+    reg  [3:0]                    header_used;
 
     wire [127:0] captured_header;
     wire [9:0]   captured_length = header_read_data[9:0];
@@ -67,7 +69,7 @@ module flit_aligner (
         head_header  = 128'd0;
         head_four    = 1'b0;
         head_payload = 7'd0;
-        for (e = 0; e < 3; e = e + 1) begin
+        for (e = 0; e < HEADER_ENTRIES; e = e + 1) begin
             head_header  = head_header | ({128{header_head[e]}} & header_store[128*e +: 128]);
             head_four    = head_four | (header_head[e] & header_four[e]);
             head_payload = head_payload | ({7{header_head[e]}} & header_payload[7*e +: 7]);
@@ -84,7 +86,7 @@ module flit_aligner (
     wire       first        = !active;
     wire [6:0] payload_dw   = first ? head_payload : payload_left;
     wire       need_granule = payload_dw != 7'd0;
-    wire       available    = !rst && (active || (header_used != 2'd0)) &&
+    wire       available    = !rst && (active || (header_used != 4'd0)) &&
                               (!need_granule || granule_ready);
     wire [4:0] granule_dw   = (payload_dw > 7'd16) ? 5'd16 : payload_dw[4:0];
     wire [6:0] left_after   = payload_dw - {2'b00, granule_dw};
@@ -162,20 +164,20 @@ module flit_aligner (
     // HEADER BUFFER UPDATE
     always @(posedge clk) begin
         if (rst) begin
-            header_head <= 3'b001;
-            header_tail <= 3'b001;
-            header_used <= 2'd0;
+            header_head <= {{(HEADER_ENTRIES-1){1'b0}}, 1'b1};
+            header_tail <= {{(HEADER_ENTRIES-1){1'b0}}, 1'b1};
+            header_used <= 4'd0;
         end else begin
             if (header_capture)
-                header_tail <= {header_tail[1:0], header_tail[2]};
+                header_tail <= {header_tail[HEADER_ENTRIES-2:0], header_tail[HEADER_ENTRIES-1]};
             if (consume_header)
-                header_head <= {header_head[1:0], header_head[2]};
-            header_used <= header_used + {1'b0, header_capture} - {1'b0, consume_header};
+                header_head <= {header_head[HEADER_ENTRIES-2:0], header_head[HEADER_ENTRIES-1]};
+            header_used <= header_used + {3'd0, header_capture} - {3'd0, consume_header};
         end
     end
 
     always @(posedge clk) begin
-        for (e = 0; e < 3; e = e + 1) begin
+        for (e = 0; e < HEADER_ENTRIES; e = e + 1) begin
             if (header_capture && header_tail[e]) begin
                 header_store[128*e +: 128] <= captured_header;
                 header_four[e]             <= header_read_data[29];
@@ -221,6 +223,6 @@ module flit_aligner (
 
     assign header_count = header_used;
     assign consumed     = consumed_count;
-    assign idle         = (header_used == 2'd0) && (granule_full == 4'd0) && !active;
+    assign idle         = (header_used == 4'd0) && (granule_full == 4'd0) && !active;
 
 endmodule

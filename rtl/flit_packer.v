@@ -55,6 +55,8 @@ module flit_packer #(
     output wire         wake
 );
 
+    localparam HEADER_ENTRIES = 8;
+
     // SLOT TABLE
     reg  [7:0]   slot_valid;
     reg  [7:0]   slot_header_read;
@@ -80,7 +82,7 @@ module flit_packer #(
     reg          granule_pending;
     reg  [1:0]   granule_pending_entry;
 
-    wire [1:0]   header_count;
+    wire [3:0]   header_count;
     wire [5:0]   consumed;
     wire         aligner_idle;
     wire         chunk_valid;
@@ -97,9 +99,12 @@ module flit_packer #(
     wire [7:0] slot_load       = {8{pick_valid}} & slot_free_first;
 
     // HEADER READ
-    // The buffer has three entries. A read is issued only when the entry it
-    // fills is free even if nothing is aligned meanwhile, so the decision
-    // never waits for lnk_flit_ready.
+    // A read is issued only when the entry it fills is free even if nothing
+    // is aligned meanwhile, so the decision never waits for lnk_flit_ready.
+    // The buffer has one entry per slot. With fewer, headers fall behind the
+    // picks whenever a granule comes a cycle late, and every picked TLP
+    // whose header is still unread keeps its queue entry allocated, which
+    // empties the busiest queue under link backpressure.
     wire [7:0] header_match;
 
     genvar s;
@@ -111,7 +116,7 @@ module flit_packer #(
     endgenerate
 
     wire header_from_pick = pick_valid && (pick_order == header_order) && (header_match == 8'd0);
-    wire header_room      = ({1'b0, header_count} + {2'b00, header_pending}) <= 3'd2;
+    wire header_room      = (header_count + {3'd0, header_pending}) < HEADER_ENTRIES;
 
     assign header_read_enable = header_room && (header_from_pick || (header_match != 8'd0));
 
@@ -377,7 +382,9 @@ module flit_packer #(
     end
 
     // ALIGNMENT STAGES
-    flit_aligner u_aligner (
+    flit_aligner #(
+        .HEADER_ENTRIES (HEADER_ENTRIES)
+    ) u_aligner (
         .clk                   (clk),
         .rst                   (rst),
         .header_capture        (header_pending),

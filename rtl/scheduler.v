@@ -282,16 +282,25 @@ always @(posedge clk) begin
 end
 
 // TAGS
-wire [3:0] pending_after_pick = bank_pending | ({3'd0, pick_tagged} << pick_tag[1:0]);
-wire [9:0] next_tag           = pick_tagged ? tag_second : tag_head;
-wire       tag_available      = pick_tagged ? (tag_count >= 3'd2) : (tag_count != 3'd0);
-wire       tag_ok             = tag_available & ~pending_after_pick[next_tag[1:0]];
+// Each bank takes up to two allocations on their way, matching the two
+// entries of its allocation register. The count is kept as two bits,
+// bank_pending for one or more and bank_second for two.
+reg  [3:0] bank_second;
+
+wire [3:0] pick_bank     = {3'd0, pick_tagged} << pick_tag[1:0];
+wire [3:0] bank_full     = bank_second | (bank_pending & pick_bank);
+wire [9:0] next_tag      = pick_tagged ? tag_second : tag_head;
+wire       tag_available = pick_tagged ? (tag_count >= 3'd2) : (tag_count != 3'd0);
+wire       tag_ok        = tag_available & ~bank_full[next_tag[1:0]];
 
 always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
         bank_pending <= 4'd0;
-    else
-        bank_pending <= ({3'd0, pick_tagged} << pick_tag[1:0]) | (bank_pending & ~alloc_written);
+        bank_second  <= 4'd0;
+    end else begin
+        bank_pending <= pick_bank | bank_second | (bank_pending & ~alloc_written);
+        bank_second  <= (pick_bank & bank_pending & ~alloc_written) | (bank_second & (pick_bank | ~alloc_written));
+    end
 end
 
 // CREDIT HOLD
@@ -444,13 +453,20 @@ for (q = 0; q < QUEUES; q = q + 1) begin : weight_counter
     reg        positive;
     wire [3:0] weight = weights[4*q +: 4];
 
+    // The pick of the reload cycle opens the new round, so the picked queue
+    // reloads to weight - 1. Otherwise the queue after the last one to run
+    // out of count would take an extra pick in every round.
+    wire [3:0] weight_less       = weight - {3'd0, |weight};
+    wire [3:0] weight_reloaded   = grant_all[q] ? weight_less : weight;
+    wire       positive_reloaded = grant_all[q] ? |weight[3:1] : |weight;
+
     always @(posedge clk) begin
         if (rst) begin
             count    <= 4'd1;
             positive <= 1'b1;
         end else if (reload) begin
-            count    <= weight;
-            positive <= |weight;
+            count    <= weight_reloaded;
+            positive <= positive_reloaded;
         end else if (grant_first[q]) begin
             count    <= count - 4'd1;
             positive <= |count[3:1];

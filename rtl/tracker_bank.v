@@ -70,23 +70,41 @@ module tracker_bank #(
     wire alloc_write   = alloc_waiting & ~read_now & ~writeback_now & ~sweep_write;
 
     // ALLOCATION REGISTER
+    // Two entries. The first is the one written, and the second moves up
+    // when the first is written. The scheduler never has more than two
+    // allocations on their way to one bank, so an arrival always finds room.
+    reg        alloc_second;
     reg [7:0]  alloc_held_index;
     reg [32:0] alloc_held_word;
+    reg [7:0]  alloc_next_index;
+    reg [32:0] alloc_next_word;
+
+    wire [32:0] alloc_word  = {alloc_function, alloc_remaining, alloc_lower_address, alloc_fabric_tag};
+    wire        alloc_shift = alloc_write | ~alloc_waiting;
 
     always @(posedge clk) begin
         if (rst) begin
             alloc_waiting <= 1'b0;
+            alloc_second  <= 1'b0;
             alloc_written <= 1'b0;
         end else begin
-            alloc_waiting <= alloc_valid | (alloc_waiting & ~alloc_write);
+            alloc_waiting <= alloc_valid | alloc_second | (alloc_waiting & ~alloc_write);
+            alloc_second  <= (alloc_valid & alloc_waiting & ~alloc_write) | (alloc_second & (alloc_valid | ~alloc_write));
             alloc_written <= alloc_write;
         end
     end
 
     always @(posedge clk) begin
-        if (alloc_valid) begin
+        if (alloc_shift & alloc_second) begin
+            alloc_held_index <= alloc_next_index;
+            alloc_held_word  <= alloc_next_word;
+        end else if (alloc_shift & alloc_valid) begin
             alloc_held_index <= alloc_index;
-            alloc_held_word  <= {alloc_function, alloc_remaining, alloc_lower_address, alloc_fabric_tag};
+            alloc_held_word  <= alloc_word;
+        end
+        if (alloc_valid) begin
+            alloc_next_index <= alloc_index;
+            alloc_next_word  <= alloc_word;
         end
     end
 
