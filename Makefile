@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench mutants ci clean
+.PHONY: all lint bench mutants model ci clean
 
 all: place
 
@@ -25,7 +25,8 @@ mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
 
 # Murphi models (outside CI)
--include model/murphi/model.mk
+model:
+	$(MAKE) -C model/murphi model
 
 # Physical flow
 include flow/flow.mk

@@ -79,7 +79,3 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
 # An asynchronous input has no hold relation to the sampling clock.
 set_false_path -hold -from [get_ports rst_core_n]
-
-# SCAN PORTS
-# scan_out carries chain data only in shift mode, which is timed with scan_clk.
-set_false_path -to [get_ports scan_out*]

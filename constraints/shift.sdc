@@ -15,10 +15,13 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {fab_* lnk_* clk_core}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {apb_* scan_* clk_apb rst_core_n}]
-set_load 4 [get_ports {fab_* lnk_* clk_core}]
-set_load 10 [get_ports {apb_* scan_* clk_apb rst_core_n}]
+# In shift mode the tester drives every port alike, and only the clk_core
+# pin keeps its own driver and load.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
+set_load 10 [all_outputs]
+set_load 10 [get_ports -filter "direction == input" *]
+set_load 4 [get_ports clk_core]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -39,6 +42,18 @@ set_input_delay {*}$scan_reference -max 5000 [get_ports scan_in*]
 set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_reference -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan_reference -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# The tester holds the functional ports still while the chains shift, so
+# they carry no budget in this mode. Their paths are only bounded, like
+# those of an asynchronous port.
+set functional_inputs [get_ports -filter "direction == input" {fab_* lnk_* apb_*}]
+set functional_outputs [get_ports -filter "direction == output" {fab_* lnk_* apb_*}]
+set_max_delay 1250 -ignore_clock_latency -from $functional_inputs
+set_max_delay 1250 -ignore_clock_latency -to $functional_outputs
+# Static ports have no hold relation to scan_clk.
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
 
 # RESET
 set_input_delay 0 -clock scan_clk [get_ports rst_core_n]

@@ -96,8 +96,8 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
      - A 16.5 um payload channel needs 98% of its vertical tracks.
      - critical
      - Payload channels of at least 32 um with soft blockages.
-     - first placement and global route, channel overflow in the runs (to
-       come for global route)
+     - global-route estimate of the first placement (runs, congestion
+       trial): 24,993 overflow around the payload channels, still open
    * - B2
      - Ungated port registers arrive 37 ps before the mean of the gated
        ones, outside the port-register rule.
@@ -111,7 +111,8 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
      - high
      - Outline from the trial netlist at 54%. The packer moves beside the
        payload macros if the band falls below 28 um.
-     - trial floorplan and placement, band height in the runs
+     - first placement (runs, placement): band of 39.6 um under the
+       payload macros
    * - B4
      - The pin-to-tap budget of 160 ps is about 45 ps short.
      - medium

@@ -7,7 +7,7 @@ FUNC_SDC      ?= constraints/func.sdc
 
 # TOOLS
 FLOW_BUILD    ?= build/flow
-FLOW_THREADS  ?= 4
+FLOW_THREADS  ?= 6
 YOSYS         ?= yosys
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
@@ -54,7 +54,7 @@ mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: flow synth floorplan pdn place place-image check-floorplan early flow-clean
+.PHONY: flow synth floorplan pdn place place-image congestion check-floorplan early flow-clean
 
 flow: place place-image check-floorplan
 
@@ -77,10 +77,15 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_SETUP) $(FUNC_SDC)
 	$(call logged,place,$(OPENROAD_RUN) flow/place.tcl)
 
-$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/place.odb flow/image.py
-	$(call logged,image,$(KLAYOUT) -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/place.def \
-	  -rd lefs="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)" \
-	  -rd png=$(FLOW_BUILD)/reports/place.png)
+$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/place.odb flow/unit_boxes.tcl flow/image.py
+	$(call logged,unit_boxes,$(OPENROAD_RUN) flow/unit_boxes.tcl)
+	$(call logged,image,QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/image.py \
+	  -rd units=$(FLOW_BUILD)/reports/place.units.txt -rd png=$(FLOW_BUILD)/reports/place.png)
+
+congestion: $(FLOW_BUILD)/reports/place.congestion.txt
+
+$(FLOW_BUILD)/reports/place.congestion.txt: $(FLOW_BUILD)/place.odb flow/congestion.tcl $(FLOW_SETUP)
+	$(call logged,congestion,$(OPENROAD_RUN) flow/congestion.tcl)
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -88,7 +93,7 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
 
 early: $(FLOW_BUILD)/place.odb
-	signoff run signoff/hiiaka_vcs.toml --early $(FLOW_BUILD)/place.odb
+	signoff run signoff/hiiaka_vcs.toml --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

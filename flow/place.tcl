@@ -105,10 +105,3 @@ dict for {flavour count} $counts {
 }
 close $summary
 tee -file $reports/place.cells.txt -append -quiet { report_design_area }
-
-# CONGESTION ESTIMATE
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-tee -file $reports/place.congestion.txt -quiet {
-  global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $reports/place.congestion.rpt
-}

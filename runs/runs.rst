@@ -35,3 +35,21 @@ standard-cell area in um2 without macros.
      - 
      - 
      - 11,372
+   * - global-route estimate (congestion_trial.rst)
+     - 68856f1
+     - global route
+     - 
+     - 
+     - 
+     - 24,993
+     - 
+     - 
+   * - first placement (placement.rst)
+     - c74c4c0
+     - placement
+     - +2.3
+     - 0
+     - +27.6 (SS), -5.5 (FF)
+     - 
+     - 
+     - 14,313

@@ -210,12 +210,32 @@ result [expr {$offset <= 0.01}] clock_pin_middle [format "clk_core %.2f%% of the
 set plain 0
 set scan 0
 set loose 0
-set scan_enable [$block findNet scan_en]
+
+# scan_en reaches the flops through the buffer tree that repair builds.
+set enable_nets [dict create]
+set pending [list [$block findNet scan_en]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [dict exists $enable_nets [$net getName]]} continue
+  dict set enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend pending [$out getNet]
+      }
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match SDFH* $master_name]} {
     incr scan
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    set enable_net [[$inst findITerm SE] getNet]
+    if {$enable_net eq "NULL" || ![dict exists $enable_nets [$enable_net getName]]} {
       incr loose
     }
   } elseif {[string match DFF* $master_name]} {

@@ -25,6 +25,7 @@ step() {
 
 step lint make lint
 step bench make bench
+step mutants make mutants
 step synth make synth
 step floorplan make floorplan
 step pdn make pdn

@@ -134,6 +134,8 @@ module hiiaka_vcs_tb;
   bit [31:0] weight_register[WEIGHT_REGISTERS];
   int serial_next = 1;
   int last_offer_queue = -1;
+  bit check_open_after_take;                       // idle block: every open queue ready after a small TLP
+  longint open_check_edge = -1;
 
   // traffic generators
   localparam int TRAFFIC_NONE = 0;
@@ -153,6 +155,7 @@ module hiiaka_vcs_tb;
   // link flit side
   int flit_ready_percent = 100;
   longint flit_low_until = -1;
+  bit flit_ready_with_valid;                       // 1: lnk_flit_ready only while a beat is offered
   bit flit_beat_expected;                          // 1: the next beat must be a second beat
   bit flit_in_tlp;
   int flit_tlp_size;
@@ -237,6 +240,8 @@ module hiiaka_vcs_tb;
   int window_emit_bytes[$];
   longint window_take_edge[$];
   int window_take_bytes[$];
+  bit record_queues;
+  int sent_queues[$];
 
   // FAILURE AND FINISH
 
@@ -403,6 +408,7 @@ module hiiaka_vcs_tb;
     if (lnk_fc_valid) credit_taken();
 
     if (!void_window && !quiet) check_ready_bits();
+    if (edge_now == open_check_edge) check_open_queues();
     check_flit_stability(void_window);
     check_north_stability(void_window);
     edge_now++;
@@ -423,6 +429,7 @@ module hiiaka_vcs_tb;
       end
     end
     if (open_queue >= 0 && !first) open_queue = -1;
+    if (check_open_after_take && first && last && t.payload_dws() <= 16) open_check_edge = edge_now + 1;
     if (first && !last) begin
       open_queue = t.queue();
       open_edge = edge_now;
@@ -518,6 +525,16 @@ module hiiaka_vcs_tb;
     end
   endfunction
 
+  // A one-beat TLP of at most one granule leaves the ingress register empty
+  // after the next write, so an idle block keeps every open queue ready.
+  function automatic void check_open_queues();
+    bit [QUEUES-1:0] open_mask = 0;
+    for (int q = 0; q < QUEUES; q++) if (weight_of[q] != 0) open_mask[q] = 1;
+    if ((fab_tx_ready & open_mask) != open_mask)
+      fail($sformatf("fab_tx_ready %04h in the cycle after a one-granule TLP, expected %04h", fab_tx_ready,
+                     open_mask));
+  endfunction
+
   // LINK FLIT PARSER
 
   function automatic void flit_reset();
@@ -530,6 +547,7 @@ module hiiaka_vcs_tb;
 
   function automatic void drive_flit_ready();
     if (edge_now < flit_low_until) lnk_flit_ready = 0;
+    else if (flit_ready_with_valid) lnk_flit_ready = lnk_flit_valid;
     else lnk_flit_ready = chance(flit_ready_percent);
   endfunction
 
@@ -590,6 +608,7 @@ module hiiaka_vcs_tb;
       window_emit_position.push_back(flit_first_position);
       window_emit_bytes.push_back(4 * t.payload_dws());
     end
+    if (record_queues) sent_queues.push_back(t.queue());
     if (measure_pick_to_flit && t.beats() == 1 && t.payload_dws() <= 16) begin
       int cycles = int'(flit_first_edge - t.take_edge) - 3;
       $display("LATENCY pick_to_flit %0d for %s", cycles, t.describe());
@@ -1047,6 +1066,13 @@ module hiiaka_vcs_tb;
     end
   endtask
 
+  task automatic core_restart(bit init_credits = 1);
+    core_reset_assert();
+    wait_cycles(16);
+    core_reset_release(init_credits);
+    wait_running();
+  endtask
+
   task automatic wait_running();
     int n = 0;
     while (edge_now < release_edge + SWEEP_EDGES) wait_cycles(1);
@@ -1183,6 +1209,7 @@ module hiiaka_vcs_tb;
   task automatic test_latency();
     tlp list[$];
     tlp t;
+    int lone_sizes[$] = '{0, 1, 16, 20, 28, 40, 64};
     start_case("L3 quiet ports through reset and sweep");
     start_run(0);
     expect_quiet_outputs = 1;
@@ -1194,6 +1221,7 @@ module hiiaka_vcs_tb;
     wait_cycles(20);
 
     start_case("latency of lone TLPs");
+    check_open_after_take = 1;
     measure_pick_to_flit = 1;
     measure_completions = 1;
     cpl_delay_min = 12;
@@ -1221,6 +1249,8 @@ module hiiaka_vcs_tb;
       wait_sent(t, 100, "latency");
       drain(200);
     end
+
+    check_open_after_take = 0;
 
     start_case("completion latency over every bank");
     measure_pick_to_flit = 0;
@@ -1252,6 +1282,22 @@ module hiiaka_vcs_tb;
     if (completion_latency_max > 6)
       fail($sformatf("completion took %0d cycles, at most 6 allowed", completion_latency_max));
     expect_tags_in_use(0);
+
+    // The link raises lnk_flit_ready only while a beat is offered, so the
+    // fill of a begun flit has to happen with lnk_flit_ready low.
+    start_case("NOP fill of lone TLPs with lnk_flit_ready low between beats");
+    flit_ready_with_valid = 1;
+    check_open_after_take = 1;
+    foreach (lone_sizes[i]) begin
+      t = send(make_tlp(i % FUNCTIONS, POSTED, lone_sizes[i], i % 2));
+      wait_sent(t, 40, "NOP fill");
+      drain(200);
+    end
+    t = send(make_tlp(1, UNORDERED, 0, 1, 0, 0, 4));
+    wait_sent(t, 40, "NOP fill");
+    drain(200);
+    flit_ready_with_valid = 0;
+    check_open_after_take = 0;
   endtask
 
   // O4, R1 and an ordering mix
@@ -1327,6 +1373,53 @@ module hiiaka_vcs_tb;
     end
     drain();
     traffic_mode = TRAFFIC_NONE;
+
+    // Both cases below count queue slots from a fresh core reset.
+    core_restart();
+
+    // One extra write puts the posted pairs at slots 1-2 and 3-0 while the
+    // read takes each slot of its queue in turn.
+    start_case("read behind two posted writes of one function when the first leaves");
+    send(make_tlp(FUNCTIONS - 2, POSTED, 4));
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      tlp first_write, second_write, read;
+      stall_channel(POSTED);
+      first_write = send(make_tlp(FUNCTIONS - 2, POSTED, 8));
+      second_write = send(make_tlp(FUNCTIONS - 2, POSTED, 8));
+      read = send(make_tlp(FUNCTIONS - 1, NON_POSTED, 0, 1, 0, 0, 2));
+      wait_taken(read, 100, "read behind two writes");
+      wait_cycles(20);
+      send_return(POSTED, 1, 2);
+      wait_sent(first_write, 60, "first posted write");
+      wait_cycles(60);
+      if (read.emit_edge != 0) fail($sformatf("round %0d: the read left while the second posted write waits", round));
+      release_withheld(POSTED);
+      drain();
+      if (read.emit_edge < second_write.emit_edge)
+        fail($sformatf("round %0d: the read left before the second posted write", round));
+    end
+
+    // The IDO write of function 0 takes the hold and leaves first. The plain
+    // write behind it still waits for the 256-byte write of function 2, which
+    // after that pick lacks only the conservative data credits.
+    start_case("posted write behind posted writes of two functions when one leaves");
+    for (int round = 0; round < 4; round++) begin
+      tlp wide_write, id_write, plain_write;
+      stall_channel(POSTED);
+      wide_write = send(make_tlp(2 % FUNCTIONS, POSTED, 64, 1));
+      id_write = send(make_tlp(0, POSTED, 1, 0, 0, 1));
+      plain_write = send(make_tlp(1, POSTED, 1));
+      wait_taken(plain_write, 100, "write behind two functions");
+      wait_cycles(20);
+      send_return(POSTED, 3, 8);
+      wait_sent(id_write, 60, "IDO write of function 0");
+      wait_cycles(60);
+      if (plain_write.emit_edge != 0 && (wide_write.emit_edge == 0 || plain_write.emit_edge < wide_write.emit_edge))
+        fail($sformatf("round %0d: the write passed the older 256-byte write of function 2", round));
+      release_withheld(POSTED);
+      drain();
+    end
   endtask
 
   // O3, L1, R3, R4 and credit stalls
@@ -1423,6 +1516,35 @@ module hiiaka_vcs_tb;
     end
     drain();
     traffic_mode = TRAFFIC_NONE;
+
+    // The filler of function 3 leaves the rotation pointer on the last
+    // queue, so the 256-byte write is the first queue of the hold scan only
+    // after the scan wraps.
+    start_case("credit hold for a lone 256-byte unordered write after the pointer wraps");
+    core_restart();
+    for (int f = 0; f < FUNCTIONS - 1; f++) begin
+      tlp filler, small_write;
+      fc_withhold[UNORDERED] = 1;
+      fc_config[UNORDERED].header = 16;
+      fc_config[UNORDERED].data = 16;
+      fc_config[UNORDERED].header_infinite = 0;
+      fc_config[UNORDERED].data_infinite = 0;
+      send_init(UNORDERED);
+      wait_cycles(6);
+      filler = send(make_tlp(FUNCTIONS - 1, UNORDERED, 4, 1));
+      wait_sent(filler, 100, "hold filler");
+      big = send(make_tlp(f, UNORDERED, 64, 1));
+      wait_taken(big, 100, "hold");
+      wait_cycles(20);
+      small_write = send(make_tlp(f + 1, UNORDERED, 1, 1));
+      wait_taken(small_write, 100, "hold");
+      wait_cycles(80);
+      if (small_write.emit_edge != 0)
+        fail($sformatf("unordered write of function %0d passed the held 256-byte write of function %0d", f + 1, f));
+      release_withheld(UNORDERED);
+      wait_sent(big, 100, "held 256-byte write");
+      drain();
+    end
   endtask
 
   // Tags exhausted and given back
@@ -1570,12 +1692,74 @@ module hiiaka_vcs_tb;
     while (open_queue >= 0 && edge_now < first_edge + 12) wait_cycles(1);
     if (open_queue >= 0) fail("R2: second beat not taken after weight 0");
     wait_sent(second_write, 60, "R2 posted write");
+
+    // With the shared granules full, the reserve admits exactly one TLP of
+    // a channel that holds none. Queue 4 is still closed here.
+    start_case("R2 one-granule TLPs of an empty channel with the shared granules full");
+    for (int c = POSTED; c <= NON_POSTED; c++) begin
+      tlp list[$];
+      int held;
+      stall_channel(c, 0);
+      for (int f = 0; f < FUNCTIONS; f++)
+        if (f != 1) list.push_back(send(make_tlp(f, c, 16)));
+      wait_cycles(60);
+      held = 0;
+      for (int f = 0; f < FUNCTIONS; f++) held += model.queue[4 * f + c].size();
+      if (held != 1)
+        fail($sformatf("R2: channel %0d took %0d TLPs against the granule reserve, expected 1", c, held));
+      release_withheld(c);
+      foreach (list[i]) wait_sent(list[i], 300, "R2 reserve");
+    end
+
     release_withheld(COMPLETION);
     release_withheld(UNORDERED);
     traffic_mode = TRAFFIC_NONE;
     drain();
     set_weight(4, 1);
     wait_image();
+
+    // Each channel in turn gets four TLPs in every queue before its credits
+    // arrive. With every weight 1, its picks must then go round its four
+    // queues in rotating order.
+    start_case("round robin order of equal weights right after a core reset");
+    for (int c = 0; c < CHANNELS; c++) set_credits(c, 256, 4096);
+    core_restart(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int order[CHANNELS] = '{NON_POSTED, COMPLETION, UNORDERED, POSTED};
+      int channel = order[c];
+      for (int slot = 0; slot < 4; slot++)
+        for (int f = 0; f < FUNCTIONS; f++) begin
+          if (channel == POSTED) send(make_tlp(f, channel, 0, 1));
+          else if (channel == COMPLETION) send(make_tlp(f, channel, 0));
+          else send(make_tlp(f, channel, 0, 1, 0, 0, 1));
+        end
+      while (!fabric_idle()) wait_cycles(4);
+      wait_cycles(20);
+      if (model.queued_total() != 4 * FUNCTIONS)
+        fail($sformatf("round robin: %0d TLPs queued before the credits, expected %0d", model.queued_total(),
+                       4 * FUNCTIONS));
+      sent_queues.delete();
+      record_queues = 1;
+      send_init(channel);
+      for (int n = 0; n < 400 && sent_queues.size() < 4 * FUNCTIONS; n++) wait_cycles(1);
+      record_queues = 0;
+      if (sent_queues.size() != 4 * FUNCTIONS) begin
+        fail($sformatf("round robin: channel %0d sent %0d TLPs, expected %0d", channel, sent_queues.size(),
+                       4 * FUNCTIONS));
+        continue;
+      end
+      // the rotation starts at queue 0 after the reset
+      if (c == 0 && sent_queues[0] != channel)
+        fail($sformatf("round robin: first pick after the reset from queue %0d, expected %0d", sent_queues[0],
+                       channel));
+      for (int i = 1; i < sent_queues.size(); i++)
+        if (sent_queues[i] != (sent_queues[i - 1] + 4) % QUEUES) begin
+          fail($sformatf("round robin: channel %0d sent from queue %0d after queue %0d, expected queue %0d",
+                         channel, sent_queues[i], sent_queues[i - 1], (sent_queues[i - 1] + 4) % QUEUES));
+          break;
+        end
+    end
+    drain();
   endtask
 
   // O1, O2, L4 and completion errors
@@ -1596,6 +1780,16 @@ module hiiaka_vcs_tb;
     end
     wait_cycles(30);
     expect_errors("completions for unallocated tags");
+
+    start_case("L4 completions with a bad status for unallocated tags in every bank");
+    for (int i = 0; i < 8; i++) begin
+      rxc_entry_t e;
+      e.header = completion_header(12 + i, i < 4 ? 0 : 4, 0, i % 2 ? 3'd4 : 3'd1);
+      e.not_before = edge_now + 4 * i;
+      rxc_directed.push_back(e);
+    end
+    wait_cycles(60);
+    expect_errors("bad status on unallocated tags");
 
     start_case("L4 completion after a completed request");
     cpl_hold = 1;
@@ -1755,6 +1949,10 @@ module hiiaka_vcs_tb;
     for (int r = 0; r < WEIGHT_REGISTERS; r++) begin
       apb_write(ADDRESS_WEIGHT0 + 12'(4 * r) + 12'(r), 32'h5a5a_a5a5 ^ 32'(r));
       apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'h5a5a_a5a5 ^ 32'(r));
+    end
+    for (int r = 0; r < WEIGHT_REGISTERS; r++) begin
+      apb_write(ADDRESS_WEIGHT0 + 12'(4 * r), 32'ha5a5_5a5a ^ 32'(r));
+      apb_expect(ADDRESS_WEIGHT0 + 12'(4 * r), 32'ha5a5_5a5a ^ 32'(r));
     end
     write_weights();
     foreach (holes[i]) apb_expect(holes[i], 0, '1, 1);
