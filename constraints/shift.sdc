@@ -45,15 +45,13 @@ set_output_delay {*}$scan_reference -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 # The tester holds the functional ports still while the chains shift, so
-# they carry no budget in this mode. Their paths are only bounded, like
-# those of an asynchronous port.
+# they get the scan ports' budget on scan_clk.
 set functional_inputs [get_ports -filter "direction == input" {fab_* lnk_* apb_*}]
 set functional_outputs [get_ports -filter "direction == output" {fab_* lnk_* apb_*}]
-set_max_delay 1250 -ignore_clock_latency -from $functional_inputs
-set_max_delay 1250 -ignore_clock_latency -to $functional_outputs
-# Static ports have no hold relation to scan_clk.
-set_false_path -hold -from $functional_inputs
-set_false_path -hold -to $functional_outputs
+set_input_delay {*}$scan_reference -max 5000 $functional_inputs
+set_input_delay {*}$scan_reference -min 0 $functional_inputs
+set_output_delay {*}$scan_reference -max 5000 $functional_outputs
+set_output_delay {*}$scan_reference -min 0 $functional_outputs
 
 # RESET
 set_input_delay 0 -clock scan_clk [get_ports rst_core_n]

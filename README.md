@@ -24,7 +24,37 @@ flow through placement. Clock tree, routing, GDS and a whole sign-off run
 are still to come, so the block is **not signed off**. Open items stand in
 `signoff/pending`.
 
-TARGETS_TABLE
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| picks per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, commit 90e7f36 |
+| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes | bench `test=workload`, 90e7f36 |
+| pick to south edge, uncontended | at most 7 cycles | 6 | bench `test=latency`, 90e7f36 |
+| completion south to north | at most 6 cycles | 5 | bench `test=latency`, 90e7f36 |
+| setup at SS, 1.25 ns, functional mode | slack at least 0 | +2.3 ps after placement, ideal clocks | `runs/placement.rst`, c74c4c0 |
+| hold at SS and FF, both modes | slack at least 0 | SS +27.6 ps, FF -5.5 ps after placement, before the clock tree; shift mode not yet timed | `runs/placement.rst`, c74c4c0 |
+| clk_core insertion delay | at most 350 ps | not built yet | |
+| clock skew across regions | at most 80 ps | not built yet | |
+| SLVT share | at most 32% of cells | 0.9% after placement | `runs/placement.rst`, c74c4c0 |
+| clk_core flops behind a region gate | at least 85% | 90.7% (14,194 of 15,651) on the placed database | `runs/placement.rst`, c74c4c0 |
+| cells | about 50,000 | 97,778 synthesized at FUNCTIONS = 4 | `runs/trial_synthesis.rst`, c74c4c0 |
+| static IR drop | at most 2% per rail | not run | |
+| global-route overflow | none before detailed routing | 24,993, around the payload channels | `runs/congestion_trial.rst`, 68856f1 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `signoff --only mutants`, 90e7f36 |
+| routing, DRC, LVS, power, sign-off timing | SIGNOFF PASS | not run | |
+
+The planned size of 50,000 cells is missed by about a factor of two even at
+the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
+accumulator, about 6,600 flops), the tag allocator's 1,024-bit map and the
+1,024-bit ingress register do not scale with `FUNCTIONS`. The limits file
+gives 100,000 planned cells, which the netlist meets.
+
+Known weaknesses:
+
+- One mutant of the APB clock root's scan path survives, because no bench
+  run toggles `scan_clk`.
+- The global route estimate overflows around the payload channels.
+- Shift mode is not timed by the flow itself, because OpenSTA leaves the
+  registers behind a clock gate untimed when its test enable is held at 1.
 
 ## Building
 
