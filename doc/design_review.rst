@@ -43,7 +43,7 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
      - Packer credits, one per slot, debited at the pick and checked a cycle
        early with the conservative rule.
      - bench ``test=credits``, case O3; ``test=backpressure``; pick pipeline
-       model
+       model (does not finish yet)
    * - O4
      - Ordering held per function lets function 1's completion pass
        function 0's older posted write.
@@ -62,7 +62,8 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
        count, so it waits for ever.
      - high
      - Per-entry masks of older posted slots, which only lose bits.
-     - bench ``test=credits``, case L1; both models
+     - bench ``test=credits``, case L1; ordering model; pick pipeline model
+       (does not finish yet)
    * - L2
      - Core reset alone with the link up: counters restart with no new
        ``init``, and late completions match reused tags.
@@ -136,7 +137,8 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
      - Small TLPs starve a 256-byte TLP of partner credits for ever.
      - high
      - Credit hold for the queue the rotation reached.
-     - bench ``test=credits``, case R3; pick pipeline model
+     - bench ``test=credits``, case R3; pick pipeline model (does not finish
+       yet). A queue with weight 0 can't take the hold yet, which is open.
    * - R4
      - Infinite credits can't be expressed and read as none.
      - high

@@ -40,6 +40,7 @@ are still to come, so the block is **not signed off**. Open items stand in
 | static IR drop | at most 2% per rail | not run | |
 | global-route overflow | none before detailed routing | 24,993, around the payload channels | `runs/congestion_trial.rst`, 68856f1 |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `signoff --only mutants`, 90e7f36 |
+| Murphi models | both finish within 5 minutes without error | ordering: no error, 2,466,851 states; pick pipeline: not finished | `make model`, `doc/models.rst` |
 | routing, DRC, LVS, power, sign-off timing | SIGNOFF PASS | not run | |
 
 The planned size of 50,000 cells is missed by about a factor of two even at
@@ -49,6 +50,15 @@ accumulator, about 6,600 flops), the tag allocator's 1,024-bit map and the
 gives 100,000 planned cells, which the netlist meets.
 
 Known weaknesses:
+
+- The Murphi pick pipeline model runs but does not finish within its five
+  minutes (44 million states explored, no violation), so `make model` fails
+  on it and its checks are not proved. The ordering model passes
+  (2,466,851 states in 50 s). See `doc/models.rst`.
+- A queue whose weight is set to 0 while it holds a TLP that lacks partner
+  credits can't take the credit hold, so a stream of small TLPs of its
+  channel could keep it waiting. This was found by reasoning while writing
+  the pick pipeline model and is not yet tested or fixed.
 
 - One mutant of the APB clock root's scan path survives, because no bench
   run toggles `scan_clk`.
