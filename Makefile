@@ -3,6 +3,7 @@
 SHELL        := /bin/bash
 BUILD        := build
 THREADS      ?= 8
+SIGNOFF_JOBS ?= 8
 SIGNOFF      := signoff run signoff/hiiaka_vcs.toml
 export TMPDIR := /tmp
 
@@ -65,7 +66,7 @@ own-checks:
 signoff:
 	$(MAKE) gds
 	-$(MAKE) own-checks 2>&1 | tee $(BUILD)/own_checks.log
-	$(SIGNOFF) --out $(BUILD)/signoff/hiiaka_vcs
+	$(SIGNOFF) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hiiaka_vcs
 
 clean:
 	rm -rf $(BUILD)/*

@@ -105,8 +105,11 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/place.odb flow/scan.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/scan.odb flow/cts.tcl $(FLOW_SETUP) $(FUNC_SDC)
 	$(call logged,cts,$(OPENROAD_RUN) flow/cts.tcl)
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/grt.tcl $(FLOW_SETUP) $(FUNC_SDC)
+$(FLOW_BUILD)/grt.repaired.odb: $(FLOW_BUILD)/cts.odb flow/grt.tcl $(FLOW_SETUP) $(FUNC_SDC)
 	$(call logged,grt,$(OPENROAD_RUN) flow/grt.tcl)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.repaired.odb flow/grt_reroute.tcl $(FLOW_SETUP) $(FUNC_SDC)
+	$(call logged,grt_reroute,$(OPENROAD_RUN) flow/grt_reroute.tcl)
 
 # Detailed routing is the longest stage, so it takes more threads. Its
 # result repeats exactly only at the same count.

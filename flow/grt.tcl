@@ -28,7 +28,7 @@ proc routed_overflow {log} {
 # Congestion is allowed only so that the report gets written. Any overflow
 # stops the stage before repair or detailed routing.
 tee -variable route_log -file $reports/grt.route.txt [list global_route -allow_congestion \
-  -congestion_iterations 30 -verbose -congestion_report_file $reports/grt.congestion.rpt]
+  -congestion_iterations 50 -verbose -congestion_report_file $reports/grt.congestion.rpt]
 set overflow [routed_overflow $route_log]
 puts "global route overflow: $overflow"
 if {$overflow > 0} {
@@ -43,18 +43,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
 detailed_placement
 check_placement -verbose -report_file_name $reports/grt.legality.rpt
-global_route -start_incremental
-tee -variable route_log -file $reports/grt.incremental.txt [list global_route -end_incremental \
-  -allow_congestion -verbose -congestion_report_file $reports/grt.incremental.rpt]
-set overflow [routed_overflow $route_log]
-if {$overflow > 0} {
-  write_db $build/grt.failed.odb
-  error "global route overflow of $overflow after repair"
-}
-global_connect
-
-write_db $build/grt.odb
+# The repaired database is routed again from scratch in a session of its
+# own (flow/grt_reroute.tcl). The incremental route of the first full pass
+# left an overflow of 12 after repair, with no congestion iterations to
+# remove it (runs/first_pass.rst).
+write_db $build/grt.repaired.odb
 
 # REPORTS
+# Timing on the first route's parasitics, after repair.
 estimate_parasitics -global_routing
-report_timing_summary grt
+report_timing_summary grt.repair

@@ -1,10 +1,18 @@
 include = "signoff/hiiaka_vcs.limits.toml"
 design = "design.json"
+# About 115,000 placed cells and ten macros, flat: the tools' time-outs are
+# tripled.
+patience = 3
+
+# The flow's build folder (flow/flow.mk FLOW_BUILD); -D flow=... judges
+# another build of the same commit.
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
