@@ -188,7 +188,7 @@ dict for {region net} $region_nets {
   set macro_leaves {}
   foreach macro $macro_pins {
     lassign $macro iterm macro_region
-    if {$macro_region eq $region && $region ne "UNGATED"} {
+    if {$macro_region eq $region} {
       lappend macro_leaves [nearest [lindex [pin_center $iterm] 0] {0 1 2 3 4 5 6 7}]
     }
   }
@@ -272,10 +272,11 @@ foreach branch {0 1 2 3} {
 # Ungated sinks get a buffer in place of a gate, so that they keep the
 # gated sinks' arrival. The payload macros are ungated and lie far from
 # the ungated registers, so they get taps of their own.
-set tap_master BUFx4_ASAP7_75t_L
-set gate_master ICGx2_ASAP7_75t_L
+set tap_master BUFx8_ASAP7_75t_L
+set gate_master ICGx5_ASAP7_75t_L
 set tap_nets {}
 set macro_taps {}
+set leaf_cells {}
 for {set leaf 0} {$leaf < 8} {incr leaf} {
   set users {}
   foreach region [concat [dict keys $region_nets] MACRO] {
@@ -298,6 +299,7 @@ for {set leaf 0} {$leaf < 8} {incr leaf} {
     if {$region in {UNGATED MACRO}} {
       set suffix [expr {$region eq "MACRO" ? "_macro" : ""}]
       set tap [add_cell $tap_master trunk_tap_$leaf$suffix [expr {$x + $offset}] $gate_y]
+      lappend leaf_cells $tap
       set tap_net [add_net core_clock_leaf$leaf$suffix]
       [$tap findITerm A] connect $leaf_net
       [$tap findITerm Y] connect $tap_net
@@ -318,6 +320,7 @@ for {set leaf 0} {$leaf < 8} {incr leaf} {
       }
       $gate swapMaster [$db findMaster $gate_master]
       put $gate [expr {$x + $offset}] $gate_y
+      lappend leaf_cells $gate
     }
     set moved 0
     if {[dict exists $assigned $region,$leaf]} {
@@ -348,8 +351,10 @@ foreach iterm $old_loads {
 }
 
 # LEGALIZE THE TRUNK
+# The gates and taps are held as well. Left free, they were pushed up to
+# 30 um off the trunk when the tree buffers and pads were legalized.
 detailed_placement
-foreach inst $trunk_cells {
+foreach inst [concat $trunk_cells $leaf_cells] {
   $inst setPlacementStatus FIRM
 }
 
@@ -382,14 +387,11 @@ set cluster_size 30
 set cluster_diameter 30
 set buffer_distance 100
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance -apply_ndr none
 
-# MACROS ON THE REGISTER TREES
-# Each macro clock pin joins the last level of its region's trees whose
-# driver is nearest to the pin.
+# TREE WALKS
 proc tree_leaf_nets {net} {
   set found {}
   set loads 0
@@ -408,30 +410,21 @@ proc tree_leaf_nets {net} {
   return $found
 }
 
-dict for {key pins} $macro_leaf {
-  set region [lindex [split $key ,] 0]
-  if {$region eq "MACRO"} continue
-  set candidates {}
-  dict for {tap_key tap_net} $tap_of {
-    if {[lindex [split $tap_key ,] 0] eq $region && $tap_net ni $macro_taps} {
-      lappend candidates {*}[tree_leaf_nets $tap_net]
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_nets $output]
     }
   }
-  foreach iterm $pins {
-    lassign [pin_center $iterm] pin_x pin_y
-    set best NULL
-    foreach net $candidates {
-      lassign [center [[$net getFirstOutput] getInst]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-      [$best getName] [expr {$best_distance / double($dbu)}]]
-  }
+  return $found
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
 # PROPAGATED CLOCKS
@@ -445,9 +438,6 @@ estimate_parasitics -placement
 # Small trees are shallower than large ones, and a macro tap has no tree at
 # all. Each tap whose sinks arrive on average more than half a pad buffer
 # before the mean of all taps gets pad buffers at its root.
-proc late_arrival {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
 proc tap_sinks {tap_net} {
   set found {}
   foreach net [tree_leaf_nets $tap_net] {
@@ -464,7 +454,7 @@ proc tap_mean {tap_net} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 set pad_master BUFx4_ASAP7_75t_L
-set pad_delay 25.0
+set pad_delay 30.0
 set sum 0.0
 set count 0
 dict for {key tap_net} $tap_of {
@@ -480,9 +470,10 @@ dict for {key tap_net} $tap_of {
   set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   puts [format "%-45s mean %.1f ps, %d pads" [$tap_net getName] $mean [expr {max($pads, 0)}]]
   lassign [center [[$tap_net getFirstOutput] getInst]] x y
+  set step [expr {$y >= $trunk_y ? 1 : -1}]
   set net $tap_net
   for {set stage 0} {$stage < $pads} {incr stage} {
-    set pad [add_cell $pad_master [$tap_net getName]_pad$stage $x [expr {$y + ($stage + 1) * round(0.54 * $dbu)}]]
+    set pad [add_cell $pad_master [$tap_net getName]_pad$stage $x [expr {$y + $step * ($stage + 1) * round(0.54 * $dbu)}]]
     set padded [add_net [$tap_net getName]_pad${stage}_net]
     [$pad findITerm A] connect $net
     [$pad findITerm Y] connect $padded
@@ -495,6 +486,65 @@ dict for {key tap_net} $tap_of {
     }
   }
 }
+estimate_parasitics -placement
+
+# MACROS ON THE REGISTER TREES
+# A macro clock pin loads 25 fF, and at the end of a leaf net it arrived 50
+# to 70 ps after the leaf's flops. Each pin gets a buffer of its own beside
+# it instead, fed from the level of its region's trees whose arrival puts
+# the pin about macro_early ahead of the padded taps' mean. The macros' hold
+# times allow that much. Only tree buffers feed them, because a long wire on
+# a gate or pad net made the whole tap late.
+set macro_buffer BUFx12f_ASAP7_75t_L
+set macro_early 30.0
+set macro_stage 40.0
+set macro_count 0
+dict for {key pins} $macro_leaf {
+  set region [lindex [split $key ,] 0]
+  if {$region eq "MACRO"} continue
+  set candidates {}
+  dict for {tap_key tap_net} $tap_of {
+    if {[lindex [split $tap_key ,] 0] eq $region && $tap_net ni $macro_taps} {
+      lappend candidates {*}[tree_nets $tap_net]
+    }
+  }
+  set goal [expr {$target - $macro_early}]
+  foreach iterm $pins {
+    lassign [pin_center $iterm] pin_x pin_y
+    set best NULL
+    foreach net $candidates {
+      set driver [$net getFirstOutput]
+      set driver_name [[$driver getInst] getName]
+      if {![string match clkbuf_* $driver_name] || [string match clkbuf_macro_* $driver_name]} continue
+      lassign [center [$driver getInst]] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+      set cost [expr {abs($arrival + $macro_stage + 0.1 * $distance - $goal) + 0.4 * $distance}]
+      if {$best eq "NULL" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_arrival $arrival
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "no tree buffer of $region can feed [[$iterm getInst] getName]"
+    }
+    set box [[$iterm getInst] getBBox]
+    set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
+    set buffer [add_cell $macro_buffer clkbuf_macro_$macro_count [expr {$pin_x + $side * 3 * $dbu}] $pin_y]
+    incr macro_count
+    set net [add_net [$buffer getName]_clock]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "%s/%s on %s (%.1f ps, %.1f um away), goal %.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] $best_arrival $best_distance $goal]
+  }
+}
+
+# The port budgets are taken again from the final mean arrival.
+read_stage_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
