@@ -107,8 +107,10 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
      - 25 ps budget against the mean at SS and FF, with ungated branches
        padded by one gate delay.
      - clock trunk report (``make trunk-report``): +29.5 ps at SS and
-       +21.9 ps at FF on the first clock tree, so still open at SS;
-       sign-off clock checks to come
+       +21.9 ps at FF on the first clock tree, +18.5 ps and +15.9 ps on the
+       clock-tree stage of 52cb7ea (runs, clock tree on the SS targets);
+       the sign-off clocks check on a routed tree is in runs, second full
+       pass
    * - B3
      - The 28 um logic band under the payload macros rests on 2.6% of area
        margin.
@@ -123,8 +125,10 @@ by the bench when it runs) or the flow run that covers the fault. Rows marked
      - Budgets of 205, 40 and 105 ps, gate clones per leaf, SLVT trunk
        buffers.
      - clock trunk report at SS: insertion 431.9 ps against 350 ps on the
-       first full pass, and 204 to 237 ps from pin to gate clock pin in the
-       clock-tree stage's trial on an earlier placement, so still open
+       first full pass and 377.3 ps on the clock-tree stage of 52cb7ea,
+       whose trunk reaches the gates at 201 to 210 ps; the regional trees
+       take 112 to 130 ps against 105, so still open (runs, clock tree on
+       the SS targets)
    * - R1
      - A younger posted TLP with IDO is picked first and the count-based
        plan lets a read pass an older posted write.
