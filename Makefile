@@ -64,7 +64,7 @@ own-checks:
 	done; exit $$status
 
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds layout-image
 	-$(MAKE) own-checks 2>&1 | tee $(BUILD)/own_checks.log
 	$(SIGNOFF) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hiiaka_vcs
 

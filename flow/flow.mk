@@ -72,7 +72,7 @@ $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).lo
 endef
 
 .PHONY: flow synth floorplan pdn place place-image congestion check-floorplan early flow-clean
-.PHONY: scan cts grt route final gds
+.PHONY: scan cts grt route final gds layout-image
 
 flow: place place-image check-floorplan
 
@@ -131,6 +131,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
 	$(call logged,stream,$(KLAYOUT) -zz -r flow/stream.py -rd design=$(DESIGN_TOP) \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" \
 	  -rd def_file=$(FLOW_BUILD)/final.def -rd out=$(FLOW_BUILD)/final.gds)
+
+layout-image: $(FLOW_BUILD)/reports/final.png
+
+$(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
+	$(call logged,layout_image,QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/layout_image.py \
+	  -rd gds=$(FLOW_BUILD)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(FLOW_BUILD)/reports/final.png)
 
 $(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/place.odb flow/unit_boxes.tcl flow/image.py
 	$(call logged,unit_boxes,$(OPENROAD_RUN) flow/unit_boxes.tcl)
