@@ -115,3 +115,43 @@ From iteration 14 on, the count stopped falling and the iterations took 1
 to 7 minutes each. The run was stopped during iteration 21, at 33 GB. The
 router's last iteration was then cut from 64 to 30 in ``flow/flow.mk``,
 and the route was run again on 12 threads.
+
+New clock tree at global route
+------------------------------
+
+The clock tree of 52cb7ea (``runs/clock_tree.rst``, run 3d) was taken
+through both global-route stages in ``build/flow_c`` (4 threads), from
+the same scan-stitched database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - SS setup WNS / TNS (ps)
+     - FF hold WNS / TNS (ps)
+     - Overflow
+   * - first clock tree, after repair on the first route
+     - -68.2 / -11,853
+     - -30.2 / -270
+     - 0, then 12 in the incremental route
+   * - first clock tree, second route
+     - -191.8 / -28,370
+     - -47.7 / -377
+     - 0 (42 minutes)
+   * - new clock tree, after repair on the first route
+     - -73.2 / -251
+     - +3.6 / 0
+     - 0 (repair inserted 17 hold buffers)
+   * - new clock tree, second route
+     - -285.8 / -7,052
+     - -71.6 / -2,821
+     - 0 (54 minutes)
+
+The new tree cuts setup TNS after repair by a factor of 47 and leaves no
+hold miss, but the second route again loses most of it on the payload
+macro pins (``addr_in`` and ``wd_in`` of both payload pairs, -166 to
+-286 ps). The second route as written is therefore the wrong cure for the
+incremental route's overflow. The next pass keeps the repaired first
+route and removes its overflow where it lies, or routes the payload pin
+nets first, and judges the result at global route before any detailed
+route.
