@@ -88,7 +88,7 @@ overflow and was stopped, since the stock adjustment leaves the detailed
 router more room.
 
 On global-route parasitics setup fell to -228.5 ps, and repair brought it
-to -68.2 ps (TNS -11,853 ps, 56 endpoints), ending with "Unable to repair
+to -68.2 ps (endpoint TNS -967 ps over 56 endpoints), ending with "Unable to repair
 all setup violations". The worst endpoints are the packer's credit return
 and the payload macros' address pins, which cross the payload share.
 Hold repair then found 1,260 endpoints, the worst -76.7 ps at the

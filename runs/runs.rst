@@ -129,7 +129,7 @@ standard-cell area in um2 without macros.
      - 40aa8d7
      - global route
      - -68.2
-     - -11,853
+     - -967
      - -30.2 (FF)
      - 12
      - 

@@ -131,7 +131,7 @@ the same scan-stitched database:
      - FF hold WNS / TNS (ps)
      - Overflow
    * - first clock tree, after repair on the first route
-     - -68.2 / -11,853
+     - -68.2 / -967
      - -30.2 / -270
      - 0, then 12 in the incremental route
    * - first clock tree, second route
@@ -139,7 +139,7 @@ the same scan-stitched database:
      - -47.7 / -377
      - 0 (42 minutes)
    * - new clock tree, after repair on the first route
-     - -73.2 / -251
+     - -73.2 / -208
      - +3.6 / 0
      - 0 (repair inserted 17 hold buffers)
    * - new clock tree, second route
@@ -147,8 +147,9 @@ the same scan-stitched database:
      - -71.6 / -2,821
      - 0 (54 minutes)
 
-The new tree cuts setup TNS after repair by a factor of 47 and leaves no
-hold miss, but the second route again loses most of it on the payload
+TNS after repair is the repair table's endpoint figure (RSZ ``EnTNS``),
+since the first pass wrote no timing report there. The new tree cuts it
+from -967 to -208 ps and leaves no hold miss, but the second route again loses most of it on the payload
 macro pins (``addr_in`` and ``wd_in`` of both payload pairs, -166 to
 -286 ps). The second route as written is therefore the wrong cure for the
 incremental route's overflow. The next pass keeps the repaired first

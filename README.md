@@ -38,7 +38,7 @@ overflowing database that was stopped while still converging.
 | bench coverage | 90% of lines and branches | 100% and 100%, one exclusion | `signoff --only coverage`, 2538528 |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 2538528 |
 | Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s, pick_order 108 s, no error | `make model`, 7150210 |
-| setup at SS, 1.25 ns, functional mode | slack at least 0 | -68.2 ps after global-route repair (TNS -11,853 ps) | `runs/first_pass.rst`, 40aa8d7 |
+| setup at SS, 1.25 ns, functional mode | slack at least 0 | -68.2 ps after global-route repair (TNS -967 ps) | `runs/first_pass.rst`, 40aa8d7 |
 | hold at SS and FF, both modes | slack at least 0 | FF +4.8 ps after the clock tree; -30.2 ps on global-route parasitics after hold repair; shift mode not yet timed | `runs/first_pass.rst`, 40aa8d7 |
 | clk_core insertion delay | at most 350 ps | 431.9 ps at SS, 288.9 ps at FF | `make trunk-report` on the clock tree, 40aa8d7 |
 | clock skew across regions | at most 80 ps | 111.4 ps at SS, 83.2 ps at FF | same |
