@@ -20,8 +20,11 @@ foreach net [$block getNets] {
 puts "nets renamed: $renamed"
 
 # FILL
-# Every row is filled, since the kit's deck wants continuous wells.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every row is filled, since the kit's deck wants continuous wells. The
+# filler placer stops (DPL-0050) unless each threshold flavour in use has
+# fillers of its own.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose -report_file_name $reports/final.legality.rpt
 global_connect
 foreach net {VDD VSS} {
