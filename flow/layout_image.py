@@ -17,6 +17,18 @@ view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
+# Only the routing layers are drawn, each in one flat colour, with the upper
+# layers on top. The cells' own layers would hide the wiring at this scale.
+metals = {20: 0x9ecae1, 30: 0xa1d99b, 40: 0xfdae6b, 50: 0xbcbddc, 60: 0xe6550d, 70: 0x3182bd}
+for layer in view.each_layer():
+    source = layer.source_layer
+    layer.visible = source in metals
+    if source in metals:
+        layer.fill_color = metals[source]
+        layer.frame_color = metals[source]
+        layer.dither_pattern = 0
+        layer.width = 0
+
 box = top.dbbox()
 if box.empty():
     raise SystemExit(f"{gds} is empty")

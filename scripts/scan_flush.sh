@@ -34,22 +34,31 @@ run() {
 [ -f "$report" ] || fail "no chain report at $report"
 
 # NETLIST
-# Tap cells have no logic and no model, so they are left out.
+# Tap and filler cells have no logic and no model, so they are left out.
 if [[ $input == *.v ]]; then
     netlist=$input
 else
     netlist=$work/netlist.v
     cat > "$work/write_netlist.tcl" <<TCL
 read_db $input
-write_verilog -remove_cells {TAPCELL*} $netlist
+write_verilog -remove_cells {TAPCELL* FILLER*} $netlist
 TCL
     run netlist openroad -exit -no_init -no_splash -threads "$threads" "$work/write_netlist.tcl"
 fi
 
 # CELL MODELS
 # The kit's Liberty gives every cell but the clock gate, whose model comes
-# from sim/kit_cells.v with the other cells that file holds.
+# from sim/kit_cells.v with the other cells that file holds. The clock-tree
+# stage sizes and clones the region gates, so every other clock gate in the
+# netlist gets the model of ICGx1.
 own_cells=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' sim/kit_cells.v | tr '\n' ' ')
+: > "$work/gates.v"
+for gate in $(grep -o 'ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*' "$netlist" | sort -u); do
+    if [[ " $own_cells " != *" $gate "* ]]; then
+        sed -n '/^module ICGx1_ASAP7_75t_L (/,/^endmodule/p' sim/kit_cells.v | sed "s/ICGx1_ASAP7_75t_L/$gate/" >> "$work/gates.v"
+        own_cells+="$gate "
+    fi
+done
 reads=""
 for vt in L R SL; do
     for family in AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123; do
@@ -65,7 +74,7 @@ awk '$1 ~ /^[0-9]+$/ && NF >= 4 { printf "%08x\n", 2 * $2 + ($4 == "odd") }' "$r
 
 # SIMULATION
 run compile iverilog -g2012 -o "$work/flush.vvp" -s scan_flush_tb \
-    tests/scan/scan_flush_tb.v "$netlist" "$work/cells.v" sim/kit_cells.v macros/*.v
+    tests/scan/scan_flush_tb.v "$netlist" "$work/cells.v" "$work/gates.v" sim/kit_cells.v macros/*.v
 status=0
 timeout "$limit" vvp -n "$work/flush.vvp" +chains="$work/chains.hex" > "$work/flush.log" 2>&1 || status=$?
 grep -E '^(chain|flush)' "$work/flush.log" || true
