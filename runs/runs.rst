@@ -134,3 +134,39 @@ standard-cell area in um2 without macros.
      - 12
      - 
      - 
+   * - second pass, second global route (second_pass.rst)
+     - c7705dd on 40aa8d7's repaired route
+     - global route
+     - -191.8
+     - -28,370
+     - -47.7 (FF)
+     - 0
+     - 
+     - 15,099
+   * - second pass, detailed route and fill (build/flow_a)
+     - 4048738, b4a77cd
+     - final
+     - -264.8
+     - -22,924
+     - -5.0 (SS), -59.4 (FF)
+     - 
+     - 73
+     - 15,099
+   * - new clock tree, repair on the first route (build/flow_c)
+     - 52cb7ea
+     - global route
+     - -73.2
+     - -251
+     - +31.3 (SS), +3.6 (FF)
+     - 0
+     - 
+     - 15,148
+   * - new clock tree, second global route (build/flow_c)
+     - 52cb7ea
+     - global route
+     - -285.8
+     - -7,052
+     - -22.5 (SS), -71.6 (FF)
+     - 0
+     - 
+     - 15,148

@@ -156,3 +156,111 @@ incremental route's overflow. The next pass keeps the repaired first
 route and removes its overflow where it lies, or routes the payload pin
 nets first, and judges the result at global route before any detailed
 route.
+
+Routed database
+---------------
+
+The second detailed route (12 threads, 30 iterations, ``build/flow_a``)
+followed the first one's marker counts exactly and ended with 73 markers
+after 94 minutes (peak 37.9 GB):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 73.
+   [INFO DRT-0267] cpu time = 12:15:58, elapsed time = 01:34:27, memory = 26801.39 (MB), peak = 37865.95 (MB)
+
+All 73 lie on clock-trunk nets (``trunk_level2_*``, ``trunk_center``): 69
+"Rect Only" markers, 63 of them on M5, and 4 spacing markers to the
+rails on M2 and M4. These are the nets with the double-width,
+double-spacing rule, where they drop from M6 and M7 to their buffers.
+
+The final stage first stopped in filler placement (DPL-0050, no fillers
+for LVT rows) and ran again with fillers of every flavour (b4a77cd). On
+its own extraction the flow's timing was:
+
+::
+
+   slow  setup wns   -264.8 ps tns   -22923.7 ps  hold wns     -5.0 ps tns      -16.6 ps
+   fast  setup wns    118.2 ps tns        0.0 ps  hold wns    -59.4 ps tns     -760.8 ps
+
+The worst setup endpoints are ``u_flit_packer.chunk_data[273]``
+(-264.8 ps), the address pins of ``u_payload_half_1.low_half`` (-113 to
+-156 ps) and the ``ingress_data`` registers of the queue manager (about
+-105 ps).
+
+Own checks on the routed database
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and chains (``make check-floorplan``, ``check-scan``)
+     - pass
+   * - scan flush on the routed netlist
+     - first run failed to compile, since the netlist held fillers and
+       the clock-tree stage's ICGx2 gates, which had no model; with both
+       mended, 16 of 16 chains pass
+   * - SLVT share
+     - 2.1% of 114,810 cells, pass; 99 clock cells not LVT, of which the
+       trunk's SLVT buffers are planned and the repair's RVT ``wire*``
+       buffers are not
+   * - utilization
+     - 54.0% at the floorplan, 55.2% routed without fill, pass
+   * - four-state reset on the synthesized netlist
+     - pass
+   * - clock trunk report, SS
+     - insertion 478.3 ps, skew 161.1 ps, port window -45.0 ps, gated
+       90.7%: three of four fail
+   * - clock trunk report, FF
+     - insertion 342.8 ps, skew 145.0 ps, port window -30.7 ps, gated
+       90.7%: two of four fail
+
+The routed first tree is worse than its placement estimate (431.9,
+111.4 and +29.5 ps at SS). Its latest pin is a queue-manager register
+(``ingress_data[805]``, 478.3 ps) while the region's mean is 345.5 ps.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/hiiaka_vcs.toml -D flow=build/flow_a -j 13`` on the
+routed database and its GDS, both modes, SS, TT and FF (signoff 1.6d,
+started 22:14). No pending list existed, so every failing item counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, size, design, structure, placement, grid, crossings, macros,
+       parasitics, corners, equiv, bench, coverage, mutants, lvs
+     - pass
+     - 
+   * - gatesim
+     - 12 of 24: every run fails on the routed netlist, from every start
+     - ``scan_out is 9e1a in functional mode``: after stitching,
+       ``scan_out`` carries the chain ends, and the bench expects it low
+       as the RTL drives it
+   * - power, ir
+     - error
+     - the workload run fails on the routed netlist for the same reason
+   * - drc
+     - 3 of 6: M4.W.3 (8), M5.AUX.3 (8), M5.W.3 (6), on 88 of 440 windows
+     - the clock trunk's double-width rule gives widths at an even
+       multiple of the minimum, and bends on M5
+   * - electrical
+     - 1 of 13: slew over 320 ps at 836 pins (SS), worst 1.90 ns at
+       ``u_gate_qm.clock_gate_leaf7/SE``; one pin over capacitance
+       (25.4 fF against 23.04 fF)
+     - the flow's SDC holds ``scan_en`` and ``scan_mode`` by case
+       analysis, so repair never buffered their nets
+   * - slack
+     - 26 of 36: setup -264.8 ps in functional mode at SS (829
+       endpoints); functional hold -5.0, -42.3 and -61.8 ps at SS, TT
+       and FF (scan inputs); shift hold -293.5 ps at SS; shift output
+       hold -164.3 ps at ``apb_prdata``
+     - setup from the second global route's detours; functional hold at
+       scan inputs repaired only before that route; shift mode never
+       timed by the flow, whose SDC holds ``scan_mode`` at 0
