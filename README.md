@@ -10,7 +10,7 @@ the completions of its own requests through four tag-tracker banks. It is one
 flat block, `hiiaka_vcs`, in ASAP7 at 1.25 ns (SS, 0.63 V, 100 C), with ten
 SRAM macros.
 
-![Placed block](runs/place.png)
+![Routed block, M2 to M7](runs/final.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), integration notes
@@ -22,12 +22,23 @@ Murphi models (`doc/models.rst`).
 The RTL is frozen at commit 40aa8d7: from there on an RTL change needs a
 reason from a report, a review or a failing test. The outline is fixed
 with it (core 433.24 x 86.40 um, die 435.40 x 90.72 um, 39,499 um2, from 54%
-starting utilization). The first full pass has been placed, stitched and
-clock-tree built, and its global route stopped on 12 of overflow after
-timing repair; detailed routing, GDS and a whole sign-off run are not
-finished, so the block is **not signed off**. `runs/first_pass.rst`
-records how far it got, including a detailed-route trial on the
-overflowing database that was stopped while still converging.
+starting utilization).
+
+The block has been routed to GDS once, and a whole `signoff run` in
+both modes at SS, TT and FF was started on it. It is **not signed off**.
+The run started with no pending list in place, and had not finished its
+routing, RTL-match and project checks when this was written. Every item
+that had failed by then is listed in `signoff/pending` with its figure and
+cause; no run has yet been made with that list in place.
+
+The routed database (`build/flow_a`) was made by the flow of 4048738 to
+b4a77cd on the first pass's repaired global route: a second global route
+without overflow, 30 detailed-route iterations on 12 threads (73 markers
+left, all on clock-trunk nets), fill, and a GDS with the macros as black
+boxes. `runs/second_pass.rst` records it, and `runs/clock_tree.rst` the
+clock-tree change of 52cb7ea, which has been taken only to global route so
+far. `make signoff` has been started once from a clean clone (c7705dd)
+and stopped in detailed routing, so no complete record of it exists yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,21 +46,23 @@ overflowing database that was stopped while still converging.
 | payload in and out per cycle | at least 64 bytes | 64 and 64 bytes | bench `test=workload`, 2538528 |
 | pick to south edge, uncontended | at most 7 cycles | 6 | bench `test=latency`, 2538528 |
 | completion south to north | at most 6 cycles | 5 | bench `test=latency`, 2538528 |
-| bench coverage | 90% of lines and branches | 100% and 100%, one exclusion | `signoff --only coverage`, 2538528 |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 2538528 |
+| bench coverage | 90% of lines and branches | pass: nothing left uncovered, 2 of 532 points excluded with a reason | whole sign-off run on `build/flow_a` |
+| mutants caught | 85% of 30, 70% of 20 | pass, both sets | same |
 | Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s, pick_order 108 s, no error | `make model`, 7150210 |
-| setup at SS, 1.25 ns, functional mode | slack at least 0 | -68.2 ps after global-route repair (TNS -967 ps) | `runs/first_pass.rst`, 40aa8d7 |
-| hold at SS and FF, both modes | slack at least 0 | FF +4.8 ps after the clock tree; -30.2 ps on global-route parasitics after hold repair; shift mode not yet timed | `runs/first_pass.rst`, 40aa8d7 |
-| clk_core insertion delay | at most 350 ps | 431.9 ps at SS, 288.9 ps at FF | `make trunk-report` on the clock tree, 40aa8d7 |
-| clock skew across regions | at most 80 ps | 111.4 ps at SS, 83.2 ps at FF | same |
-| port registers against their mean | within 25 ps | +29.5 ps at SS, +21.9 ps at FF | same |
+| setup at SS, 1.25 ns, both modes | slack at least 0 | -264.8 ps in functional mode at SS (829 endpoints); met at TT and FF and in shift mode | same |
+| hold at SS and FF, both modes | slack at least 0 | functional -5.0 ps at SS, -42.3 ps at TT, -61.8 ps at FF (scan inputs); shift -293.5 ps at SS (paths between the APB and core trees), output hold -164.3 ps on `apb_prdata` | same |
+| clk_core insertion delay | at most 350 ps | 478.3 ps at SS, 342.8 ps at FF on the routed first tree; 377.3 ps at SS on the clock-tree stage of 52cb7ea | `make trunk-report` on `build/flow_a` with its SPEF; `runs/clock_tree.rst` |
+| clock skew across regions | at most 80 ps | 161.1 ps at SS, 145.0 ps at FF routed; 57.3 ps and 41.9 ps at the clock-tree stage of 52cb7ea | same |
+| port registers against their mean | within 25 ps | -45.0 ps at SS, -30.7 ps at FF routed; +18.5 ps and +15.9 ps at the clock-tree stage of 52cb7ea | same |
 | clk_core flops behind a region gate | at least 85% | 90.7% of 15,659 | same |
-| SLVT share | at most 32% of cells | 0.9% after placement | `scripts/slvt_share.tcl`, 7c544de's placement |
-| cells | about 50,000 | 97,768 synthesized at FUNCTIONS = 4 | `signoff --only size`, 40b0bb0 |
-| scan chains | about 16 of at most 700 flops | 16, the longest 1,044 flops | `reports/scan.chains.txt`, 40aa8d7 |
-| global-route overflow | none before detailed routing | 0 after the first route, 12 after timing repair, so the stage stopped | `runs/first_pass.rst`, 40aa8d7 |
-| static IR drop | at most 2% per rail | not run | |
-| routing, DRC, LVS, power, sign-off timing | SIGNOFF PASS | not run | |
+| SLVT share | at most 32% of cells | 2.1% of 114,810 | `make slvt-share` on `build/flow_a` |
+| utilization | 54% at the start | 54.0% at the floorplan, 55.2% routed without fill | `make utilization` on `build/flow_a` |
+| cells | about 50,000 | 98,084 synthesized, 114,810 routed | `signoff` size, `build/flow_a` |
+| scan chains | about 16 of at most 700 flops | 16, the longest 1,044 flops; all 16 flushed on the routed netlist | `make scan-flush` on `build/flow_a` |
+| global-route overflow | none before detailed routing | 0 after the second route | `runs/second_pass.rst` |
+| detailed-route markers | none | 73, on clock-trunk nets | same |
+| static IR drop | at most 2% per rail | not measured: the workload run fails on the routed netlist (scan_out, below) | whole sign-off run |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off; LVS, equivalence, crossings, structure, grid and placement pass; DRC fails 3 rules (22 markers on the clock trunk); gate-level bench fails on the routed netlist | same |
 
 The planned size of 50,000 cells is missed by about a factor of two even at
 the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
@@ -60,22 +73,29 @@ gives 100,000 planned cells, which the netlist meets. With 15,854 flops and
 
 Known weaknesses:
 
-- Setup misses by 68 ps at SS on global-route parasitics, in the packer's
-  credit return and the payload macros' address pins, which cross the
-  payload share.
-- The clock tree misses its insertion, skew and port-window targets at SS.
-  The worst pins are the header store's read clock and ungated port flops
-  at the ends of the strip. The trunk's double-width rule is assigned, but
-  clock wires are estimated on single-width M5 and the trunk is not held to
-  M6 and M7 by the router.
-- Hold repair at global route took 30 minutes for 1,260 endpoints and left
-  -30.2 ps at scan inputs where a chain hops between clock trees, and its
-  buffers left 12 of global-route overflow.
-- The clock-tree stage of this pass named a net like a cell, which stopped
-  Yosys reading the netlist in the sign-off checks; the stage is mended for
-  new runs and the final stage renames such nets.
-- Shift mode is not timed by the flow itself, because OpenSTA leaves the
-  registers behind a clock gate untimed when its test enable is held at 1.
+- Setup misses at SS on the payload macros' address pins and the packer's
+  chunk registers. The second global route, which removed the
+  incremental route's overflow, detoured the payload address nets through
+  the crowded payload channels and took setup from -68.2 to -191.8 ps at
+  global route. Repair after that route in a new session stops with
+  GRT-0228.
+- All 73 markers that the detailed router left are on the clock trunk's
+  double-width nets (69 "Rect Only", 4 spacing), where the trunk drops to
+  its buffers on M2, M4 and M5.
+- The routed first clock tree misses insertion, skew and the port window.
+  The clock-tree change of 52cb7ea meets skew and the port window at the
+  clock-tree stage and leaves insertion 27 ps over, in the LVT regional
+  trees; it has not been routed.
+- The flow's SDC holds `scan_en` and `scan_mode` by case analysis, so
+  repair never buffered their nets (up to 1.9 ns of slew at the region
+  gates' test enables) and never saw shift mode, whose hold misses by up to
+  294 ps between the APB and core trees.
+- After stitching, `scan_out` carries the chain ends in functional mode,
+  while the RTL ties it low; the bench flags it, so the gate-level bench,
+  power and IR drop fail on the routed netlist. Gating `scan_out` with
+  `scan_mode` at stitching is the planned fix.
+- Repair put RVT buffers on some clock nets (`wire*` cells), against the
+  plan's LVT clock buffers.
 - The credit hold's bound holds only while tag waits are fair: a long tag
   shortage on one queue keeps the hold pointer there (`doc/models.rst`).
 
