@@ -264,3 +264,26 @@ started 22:14). No pending list existed, so every failing item counts.
      - setup from the second global route's detours; functional hold at
        scan inputs repaired only before that route; shift mode never
        timed by the flow, whose SDC holds ``scan_mode`` at 0
+   * - clocks
+     - 8 of 13: port skew 111.8 ps at SS against 62.5 ps (49 of 5,528
+       port registers, latest ``ingress_data[805]`` at 443.5 ps); clock
+       slew 113 ps at TT against 60 ps at ``phase`` (46 pins)
+     - the routed first clock tree
+   * - constrained
+     - 17 of 19: ``scan_in`` and ``scan_out`` have no delays in
+       functional mode
+     - the functional SDC was written while the RTL tied the scan ports
+       off
+   * - routing
+     - 5 of 9: 71 markers (63 Rect Only on M5, 3 on M4, 3 on M2, 2
+       spacing on M4), all on the clock trunk
+     - the trunk's double-width rule
+   * - sdc, exceptions
+     - pass
+     - 
+
+At the time of writing the run had not finished its ``rtl`` check (the
+proof that the routed netlist matches the RTL was still in ABC after 75
+minutes), nor ``goals``, ``faults``, ``record`` and ``levels``, so it has
+no verdict line yet. ``signoff/pending`` lists every item above that
+failed. No run has yet been made with that list in place.

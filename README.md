@@ -62,7 +62,7 @@ and stopped in detailed routing, so no complete record of it exists yet.
 | global-route overflow | none before detailed routing | 0 after the second route | `runs/second_pass.rst` |
 | detailed-route markers | none | 73, on clock-trunk nets | same |
 | static IR drop | at most 2% per rail | not measured: the workload run fails on the routed netlist (scan_out, below) | whole sign-off run |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off; LVS, equivalence, crossings, structure, grid and placement pass; DRC fails 3 rules (22 markers on the clock trunk); gate-level bench fails on the routed netlist | same |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off; LVS, equivalence, crossings, structure, grid and placement pass; DRC fails 3 rules (22 markers) and the routing check 71 markers, all on the clock trunk; gate-level bench, clock port skew and scan port constraints fail; the RTL-match check had not finished | same |
 
 The planned size of 50,000 cells is missed by about a factor of two even at
 the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
