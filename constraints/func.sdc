@@ -62,6 +62,17 @@ set_input_delay {*}$apb_reference -min 0 $apb_inputs
 set_output_delay {*}$apb_reference -max 5000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
+# In functional mode the chip holds the scan ports still: scan_in reaches
+# only the first scan input of each chain, and scan_out is held low through
+# its AND with scan_mode. They take the fabric ports' budget on clk_core so
+# that every port is timed in both modes.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_reference -max 500 $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
+set_output_delay {*}$core_reference -max 500 $scan_outputs
+set_output_delay {*}$core_reference -min 0 $scan_outputs
+
 # CLOCK CROSSINGS
 # clk_apb and clk_core are asynchronous. The configuration image and the
 # status snapshot stay stable for a whole toggle handshake, so every path

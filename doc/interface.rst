@@ -49,7 +49,8 @@ Clocks and resets
      - Scan chain inputs.
    * - ``scan_out[15:0]``
      - out
-     - Scan chain outputs. Driven low until the chains are stitched.
+     - Scan chain outputs. Each chain's end passes an AND with ``scan_mode``,
+       so the outputs are low in functional operation.
 
 Fabric transmit port (north)
 ----------------------------

@@ -603,9 +603,17 @@ an inverter, since the kit has no two-input mux) and a second copy selects
 ``clk_apb`` or ``scan_clk`` at the APB root. The trunk runs from the
 ``clk_core`` pin in the middle of the north edge down a macro channel to the
 logic band, and along the strip as a balanced one-dimensional H-tree of
-three levels on M6 and M7 with a double-width, double-spacing rule. Its
-eight leaves are all 7W/16 of wire from the root, where W is the strip's
-width.
+three levels on M6 and M7 with a double-spacing rule at the minimum width.
+Its eight leaves are all 7W/16 of wire from the root, where W is the
+strip's width. The plan's double width is not drawn: the kit's rules forbid
+a wire width that is an even multiple of the minimum on M4 to M7 (M4.W.3 to
+M7.W.3) and any bend in a wide M4 or M5 wire (M4.AUX.3, M5.AUX.3), and the
+routed double-width trunk broke them at 22 places.
+
+The APB tree is padded at its root so that its sinks arrive at about the
+core taps' mean. In shift mode ``scan_clk`` clocks both trees, and the
+configuration image, the sync inputs and the APB read data are then timed
+between them on one clock.
 
 Each region's gate stands at the leaf nearest the region's centroid. A
 region that covers more than one leaf gets a clone of its gate at each leaf

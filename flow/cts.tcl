@@ -359,19 +359,22 @@ foreach inst [concat $trunk_cells $leaf_cells] {
 }
 
 # TRUNK RULE
-# The trunk nets get double width and double spacing on every layer they
-# may use.
+# The trunk nets get double spacing at the minimum width on every layer
+# they may use. The kit's rules forbid a width that is an even multiple of
+# the minimum (M4.W.3 to M7.W.3) and any bend in a wide M4 or M5 wire
+# (M4.AUX.3, M5.AUX.3): a double-width rule left 22 such shapes and 71
+# router markers on the trunk (runs/second_pass.rst).
 set tech [$db getTech]
 set widths {}
 set spacings {}
 foreach name {M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {[$layer getWidth] / double($dbu)}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name trunk_2w2s -width $widths -spacing $spacings
+create_ndr -name trunk_1w2s -width $widths -spacing $spacings
 foreach net $trunk_nets {
-  assign_ndr -ndr trunk_2w2s -net [$net getName]
+  assign_ndr -ndr trunk_1w2s -net [$net getName]
 }
 
 # REGIONAL TREES
@@ -488,6 +491,39 @@ dict for {key tap_net} $tap_of {
 }
 estimate_parasitics -placement
 
+# APB TREE PADDING
+# In shift mode scan_clk reaches the APB tree and the core trees alike, and
+# every path between them (the configuration image, the sync inputs, the
+# APB read data) is then timed on one clock. The APB tree is shallow, and
+# its sinks arrived about 370 ps before the core's, so shift-mode hold
+# failed by up to 293.5 ps (runs/second_pass.rst). Pad buffers at its root
+# bring its mean arrival to the taps' mean. In functional mode the APB
+# clock is asynchronous to clk_core and its port budgets follow its own
+# tree, so the extra latency costs nothing there.
+set apb_mux [find_inst u_clock_root.apb_root_mux]
+set apb_root_net [output_net $apb_mux Y]
+set apb_mean [tap_mean $apb_root_net]
+set apb_pads [expr {max(round(($target - $apb_mean) / $pad_delay), 0)}]
+puts [format "APB tree mean %.1f ps, %d pads to reach %.1f ps" $apb_mean $apb_pads $target]
+set apb_loads [lmap iterm [$apb_root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+lassign [center $apb_mux] x y
+set net $apb_root_net
+for {set stage 0} {$stage < $apb_pads} {incr stage} {
+  set pad [add_cell $pad_master apb_clock_pad$stage [expr {$x + ($stage + 1) * round(0.54 * $dbu)}] $y]
+  set padded [add_net apb_clock_pad${stage}_net]
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $padded
+  set net $padded
+}
+if {$net ne $apb_root_net} {
+  foreach iterm $apb_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+estimate_parasitics -placement
+puts [format "APB tree mean after padding %.1f ps" [tap_mean $net]]
+
 # MACROS ON THE REGISTER TREES
 # A macro clock pin loads 25 fF, and at the end of a leaf net it arrived 50
 # to 70 ps after the leaf's flops. Each pin gets a buffer of its own beside
@@ -552,7 +588,7 @@ estimate_parasitics -placement
 report_timing_summary cts.pre_repair
 
 # TIMING REPAIR
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 5}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -4,6 +4,7 @@ FUNCTIONS     ?= 4
 DESIGN_JSON   ?= design.json
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC      ?= constraints/func.sdc
+SHIFT_SDC     ?= constraints/shift.sdc
 
 # TOOLS
 FLOW_BUILD    ?= build/flow
@@ -49,6 +50,11 @@ GRT_ADJUST_M2       ?= 0.25
 GRT_ADJUST_M4       ?= 0.25
 GRT_ADJUST_VERTICAL ?= 0.25
 HOLD_MARGIN_PS      ?= 10
+SHIFT_HOLD_MARGIN_PS ?= 20
+# Share of nets, by slack, that the global router serves first while it
+# removes congestion, and the most route-and-repair rounds.
+GRT_CRITICAL_NETS   ?= 10
+GRT_ROUNDS          ?= 2
 # The router's markers stopped falling after about 15 iterations on this
 # block (75 to 136 from iteration 14 to 21), so it stops at 30.
 DROUTE_END_ITER     ?= 30
@@ -56,12 +62,13 @@ DROUTE_END_ITER     ?= 30
 # CHECKS
 SCAN_SHARE_MIN   ?= 0.99
 
-export DESIGN_TOP FUNCTIONS RTL_FILES FUNC_SDC FLOW_BUILD FLOW_THREADS ROUTE_THREADS
+export DESIGN_TOP FUNCTIONS RTL_FILES FUNC_SDC SHIFT_SDC FLOW_BUILD FLOW_THREADS ROUTE_THREADS
 export PLATFORM_DIR LIB_DIR LEF_DIR MACRO_NAMES
 export CLOCK_PERIOD_PS SYNTH_LOGIC_VT SYNTH_FLOP_VT
 export CORE_UTILIZATION ASPECT_RATIO PAYLOAD_CHANNEL TRACKER_CHANNEL HEADER_CHANNEL MACRO_HALO LOGIC_BAND_MIN PAYLOAD_CHANNEL_BLOCKAGE PAYLOAD_MIDDLE_GAP
 export PLACE_DENSITY PLACE_ROUTABILITY SETUP_MARGIN_PS SCAN_SHARE_MIN
 export CTS_INPUT GRT_ADJUST_M2 GRT_ADJUST_M4 GRT_ADJUST_VERTICAL HOLD_MARGIN_PS DROUTE_END_ITER
+export SHIFT_HOLD_MARGIN_PS GRT_CRITICAL_NETS GRT_ROUNDS
 
 FLOW_SETUP = flow/setup.tcl
 
@@ -72,7 +79,7 @@ $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).lo
 endef
 
 .PHONY: flow synth floorplan pdn place place-image congestion check-floorplan early flow-clean
-.PHONY: scan cts grt route final gds layout-image
+.PHONY: scan cts shift-hold grt route final gds layout-image
 
 flow: place place-image check-floorplan
 
@@ -83,6 +90,7 @@ place: $(FLOW_BUILD)/place.odb
 place-image: $(FLOW_BUILD)/reports/place.png
 scan: $(FLOW_BUILD)/scan.odb
 cts: $(FLOW_BUILD)/cts.odb
+shift-hold: $(FLOW_BUILD)/shift_hold.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
@@ -107,11 +115,11 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/place.odb flow/scan.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/scan.odb flow/cts.tcl $(FLOW_SETUP) $(FUNC_SDC)
 	$(call logged,cts,$(OPENROAD_RUN) flow/cts.tcl)
 
-$(FLOW_BUILD)/grt.repaired.odb: $(FLOW_BUILD)/cts.odb flow/grt.tcl $(FLOW_SETUP) $(FUNC_SDC)
-	$(call logged,grt,$(OPENROAD_RUN) flow/grt.tcl)
+$(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/cts.odb flow/shift_hold.tcl $(FLOW_SETUP) $(SHIFT_SDC)
+	$(call logged,shift_hold,$(OPENROAD_RUN) flow/shift_hold.tcl)
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.repaired.odb flow/grt_reroute.tcl $(FLOW_SETUP) $(FUNC_SDC)
-	$(call logged,grt_reroute,$(OPENROAD_RUN) flow/grt_reroute.tcl)
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb flow/grt.tcl $(FLOW_SETUP) $(FUNC_SDC)
+	$(call logged,grt,$(OPENROAD_RUN) flow/grt.tcl)
 
 # Detailed routing is the longest stage, so it takes more threads. Its
 # result repeats exactly only at the same count.

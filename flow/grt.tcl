@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build/cts.odb
+read_db $build/shift_hold.odb
 set ::clock_tree_built 1
 read_stage_sdc $::env(FUNC_SDC)
 set_parasitics
@@ -24,32 +24,52 @@ proc routed_overflow {log} {
   return $overflow
 }
 
-# GLOBAL ROUTE
-# Congestion is allowed only so that the report gets written. Any overflow
-# stops the stage before repair or detailed routing.
-tee -variable route_log -file $reports/grt.route.txt [list global_route -allow_congestion \
-  -congestion_iterations 50 -verbose -congestion_report_file $reports/grt.congestion.rpt]
-set overflow [routed_overflow $route_log]
-puts "global route overflow: $overflow"
+# ROUNDS
+# Each round routes every net from scratch, giving the most critical nets
+# first claim on the tracks while congestion is removed, and then repairs
+# on the routed parasitics with the router tracking every net that repair
+# touches. The first full pass routed the repaired nets incrementally and
+# left an overflow of 12; routing them all again without timing in view
+# removed it but detoured the payload nets, and setup fell from -73.2 to
+# -285.8 ps (runs/second_pass.rst). A round whose incremental route leaves
+# overflow is followed by another; overflow after the last stops the stage.
+set critical $::env(GRT_CRITICAL_NETS)
+set rounds $::env(GRT_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  estimate_parasitics -placement
+  tee -variable route_log -file $reports/grt.route$round.txt [list global_route -allow_congestion \
+    -congestion_iterations 50 -critical_nets_percentage $critical -verbose \
+    -congestion_report_file $reports/grt.congestion$round.rpt]
+  set overflow [routed_overflow $route_log]
+  puts "round $round: global route overflow $overflow"
+  if {$overflow > 0} {
+    write_db $build/grt.failed.odb
+    error "global route overflow of $overflow in round $round"
+  }
+
+  estimate_parasitics -global_routing
+  report_timing_summary grt.route$round
+  global_route -start_incremental
+  repair_design_all
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+  detailed_placement
+  tee -variable route_log -file $reports/grt.incremental$round.txt [list global_route -end_incremental \
+    -allow_congestion -verbose -congestion_report_file $reports/grt.incremental$round.rpt]
+  set overflow [routed_overflow $route_log]
+  puts "round $round: overflow after repair $overflow"
+  if {$overflow == 0} {
+    break
+  }
+}
 if {$overflow > 0} {
   write_db $build/grt.failed.odb
-  error "global route overflow of $overflow"
+  error "global route overflow of $overflow after repair in round $rounds"
 }
-
-# REPAIR ON ROUTED PARASITICS
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
-detailed_placement
 check_placement -verbose -report_file_name $reports/grt.legality.rpt
-# The repaired database is routed again from scratch in a session of its
-# own (flow/grt_reroute.tcl). The incremental route of the first full pass
-# left an overflow of 12 after repair, with no congestion iterations to
-# remove it (runs/first_pass.rst).
-write_db $build/grt.repaired.odb
+global_connect
+write_db $build/grt.odb
 
 # REPORTS
-# Timing on the first route's parasitics, after repair.
 estimate_parasitics -global_routing
-report_timing_summary grt.repair
+report_timing_summary grt

@@ -7,6 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set out_gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -290,6 +291,10 @@ proc connect_pin {iterm net} {
 }
 
 # STITCHING
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+  error "scan_mode has no net"
+}
 # Where a chain passes from one tree to another, a latch that is open while
 # the launching tree's clock is low holds the bit for half a cycle, so that
 # skew between the trees cannot break hold in shift.
@@ -335,6 +340,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous $inst
   }
   set buffer [scan_out_buffer $index]
+  # The RTL holds scan_out low outside scan mode, so the chain's end reaches
+  # its port through an AND with scan_mode, beside the port buffer.
+  lassign [center $buffer] x y
+  set out_gate [odb::dbInst_create $block $out_gate_master "scan_out_gate_$index"]
+  $out_gate setLocation $x $y
+  $out_gate setPlacementStatus PLACED
+  [$out_gate findITerm A] connect $net
+  [$out_gate findITerm B] connect $scan_mode_net
+  set net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$out_gate findITerm Y] connect $net
   connect_pin [$buffer findITerm A] $net
   set wire [expr {$wire + [distance $point [center $buffer]]}]
   set port_wire [expr {$port_wire + [distance $point [center $buffer]]}]

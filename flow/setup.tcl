@@ -38,6 +38,17 @@ proc read_stage_sdc {file} {
   }
 }
 
+# The timer gives a net held by case analysis no slew, so repair would leave
+# the scan_en and scan_mode nets, which reach every scan flop and region
+# gate, as long single wires. They are freed while electrical limits are
+# repaired, and held again after.
+proc repair_design_all {} {
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  repair_design
+  set_case_analysis 0 $controls
+}
+
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }

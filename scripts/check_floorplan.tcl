@@ -300,8 +300,9 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN)} {
   }
 
   # The next step of a chain is an SI pin, a lockup's D pin, or a buffer that
-  # leads to one of them or to a scan_out port, as port and hold buffers do.
-  # Any other load is functional.
+  # leads to one of them or to a scan_out port, as port and hold buffers do,
+  # or the A pin of the AND that gates a chain's end with scan_mode. Any
+  # other load is functional.
   proc chain_loads {net {depth 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -311,7 +312,7 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN)} {
       set pin [[$iterm getMTerm] getName]
       if {([string match SDFH* $master_name] && $pin eq "SI") || ([string match DLL* $master_name] && $pin eq "D")} {
         lappend loads $iterm
-      } elseif {[regexp {^(BUF|HB)} $master_name] && $depth < 8} {
+      } elseif {([regexp {^(BUF|HB)} $master_name] || ([string match AND2* $master_name] && $pin eq "A")) && $depth < 8} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL" && ([scan_out_index $out] ne "" || [llength [chain_loads $out [expr {$depth + 1}]]] > 0)} {
           lappend loads $iterm
