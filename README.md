@@ -110,7 +110,7 @@ sign-off. ASAP7 comes from `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make ci` | the landing test: lint, bench, coverage and mutants through `signoff`, the reset check and the checks' self-tests, synthesis through placement and scan stitching, `signoff --early` on the placed database, and the floorplan, chain and scan flush checks |
 | `make bench`, `make coverage`, `make mutants` | the sign-off tool's bench, coverage and mutation checks |
-| `make place`, `scan`, `cts`, `grt`, `route`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `grt` routes globally twice, before and after repair |
+| `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left |
 | `make own-checks` | the project's own checks: floorplan and chains, scan flush, clock trunk report at SS and FF, SLVT share, utilization, four-state reset simulation on RTL and netlist |
 | `make signoff` | every stage to GDS, the layout picture (`make layout-image`), the own checks, then `signoff run signoff/hiiaka_vcs.toml -D flow=$(FLOW_BUILD)` |
 | `make model` | the three Murphi models (outside CI) |
