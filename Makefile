@@ -3,7 +3,7 @@
 SHELL        := /bin/bash
 BUILD        := build
 THREADS      ?= 8
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 SIGNOFF      := signoff run signoff/hiiaka_vcs.toml
 export TMPDIR := /tmp
 
@@ -63,10 +63,12 @@ own-checks:
 	  else echo "=== $$check: FAILED"; status=1; fi; \
 	done; exit $$status
 
+# The own checks run beside the sign-off command and report to their log.
 signoff:
 	$(MAKE) gds layout-image
-	-$(MAKE) own-checks 2>&1 | tee $(BUILD)/own_checks.log
-	$(SIGNOFF) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hiiaka_vcs
+	{ $(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 & } ; \
+	  $(SIGNOFF) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hiiaka_vcs $(SIGNOFF_ARGS); \
+	  status=$$?; wait; grep -E '^=== .*: (passed|FAILED)' $(BUILD)/own_checks.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -36,6 +36,13 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 read_slang -D SYNTHESIS --top $top -G FUNCTIONS=$::env(FUNCTIONS) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# REGISTERS
+# Registers are kept so that opt_merge leaves duplicate registers apart
+# (the seven region resets, issue_tag beside issue_index). A merged register
+# has no partner of its own in the RTL, and the RTL-match proof then failed
+# for most of the design.
+setattr -set keep 1 {t:$*dff*}
+
 # GENERIC SYNTHESIS
 # The generic ABC pass and the kit's adder map are skipped, because both map
 # for area and leave long ripple chains that the 1.25 ns clock can't take.
