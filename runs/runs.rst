@@ -170,3 +170,39 @@ standard-cell area in um2 without macros.
      - 0
      - 
      - 15,148
+   * - third pass, clock tree and repair (third_pass.rst, build/flow_g)
+     - dc53e43 on 40aa8d7's placement
+     - clock tree
+     - -23.7
+     - -559
+     - +26.8 (SS), +1.1 (FF)
+     - 
+     - 
+     - 14,900
+   * - third pass, shift-mode hold repair
+     - dc53e43
+     - clock tree
+     - 
+     - 
+     - shift +37.2 (SS), +11.2 (FF)
+     - 
+     - 
+     - 15,171
+   * - third pass, global route, repair and incremental route
+     - dc53e43
+     - global route
+     - -252.3
+     - -15,029
+     - +21.3 (SS), -20.0 (FF)
+     - 0
+     - 
+     - 15,504
+   * - third pass, detailed route and fill
+     - dc53e43
+     - final
+     - -266.7
+     - -24,235
+     - +16.6 (SS), -20.1 (FF)
+     - 
+     - 0
+     - 15,504

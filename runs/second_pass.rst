@@ -287,3 +287,42 @@ proof that the routed netlist matches the RTL was still in ABC after 75
 minutes), nor ``goals``, ``faults``, ``record`` and ``levels``, so it has
 no verdict line yet. ``signoff/pending`` lists every item above that
 failed. No run has yet been made with that list in place.
+
+Whole sign-off run with the pending list
+----------------------------------------
+
+A second whole run on ``build/flow_a`` (signoff 1.6d, ``-j 7``, with
+``--record``) started at 42a88b5 with ``signoff/pending`` in place and
+ended after 2 h 15 min with SIGNOFF FAIL. The functional SDC and the
+sign-off configuration were changed while it ran (dc53e43, 52eb23a), and
+the checks that started after those changes read them. Its figures are
+therefore not those of one commit, and the run is not the record of this
+pass. What it showed:
+
+- ``rtl`` failed for the first time, since the first run never finished
+  it. Registers are paired by name, and 390 flops of the netlist carry
+  the name of a top-level net that they drive (``bank_pending``,
+  ``enqueue_queue``) instead of their register's hierarchical name, so
+  817 registers went unpaired and the cones behind them were not proved:
+
+  .. code-block:: text
+
+     FAIL  rtl          3 of 6 items passed, 8100 s
+         fail outputs: 3 of 1131 outputs differ from the RTL: fab_rxc_function[0], ...
+         fail registers: 14089 of 15648 registers' next states differ from the RTL: ...
+         fail macros: 1263 of 1532 macro inputs differ from the RTL: ...
+         note: 427 registers of the RTL have no partner: g_tracker[3].u_tracker_bank.result_events[2], ...
+         note: 390 registers of the final netlist have no partner: bank_pending[0], ...
+
+  ``equiv`` (final netlist against the synthesized one) and the
+  gate-level bench on the synthesized netlist pass.
+- ``sdc`` failed on the new functional delays of the scan ports, which
+  no ``[[timing.port]]`` entry covered then (mended in 52eb23a).
+- ``crossings`` failed on ``u_config_sync.image[22]`` (clk_apb) to
+  ``scan_out[15]`` (clk_core), a path that the new functional SDC
+  created on this netlist, where the APB chain's end still drives
+  ``scan_out`` directly.
+- ``constrained`` passed under its two pending rows, which were then
+  removed.
+- ``goals`` passed, and ``faults``, ``record`` and ``levels`` had
+  nothing to judge.

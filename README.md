@@ -24,45 +24,46 @@ reason from a report, a review or a failing test. The outline is fixed
 with it (core 433.24 x 86.40 um, die 435.40 x 90.72 um, 39,499 um2, from 54%
 starting utilization).
 
-The block has been routed to GDS once, and a whole `signoff run` in
-both modes at SS, TT and FF was started on it. It is **not signed off**.
-The run started with no pending list in place, and had not finished its
-routing, RTL-match and project checks when this was written. Every item
-that had failed by then is listed in `signoff/pending` with its figure and
-cause; no run has yet been made with that list in place.
+The block is **not signed off**. The last routed database is the third
+pass (`build/flow_g`, flow of dc53e43 on the first pass's placement,
+`runs/third_pass.rst`). A whole `signoff run` on it in both modes at SS,
+TT and FF, with `signoff/pending` in place, ended SIGNOFF FAIL: 24 checks
+passed, the RTL match, clock port skew and slew were open, and three
+slack items (setup at TT, shift hold at TT and FF) were missing from the
+list. Every failure of that run is now listed in `signoff/pending` with
+its figure and cause, in rows written for the next run.
 
-The routed database (`build/flow_a`) was made by the flow of 4048738 to
-b4a77cd on the first pass's repaired global route: a second global route
-without overflow, 30 detailed-route iterations on 12 threads (73 markers
-left, all on clock-trunk nets), fill, and a GDS with the macros as black
-boxes. `runs/second_pass.rst` records it, and `runs/clock_tree.rst` the
-clock-tree change of 52cb7ea, which has been taken only to global route so
-far. `make signoff` has been started once from a clean clone (c7705dd)
-and stopped in detailed routing, so no complete record of it exists yet.
+Since that pass, synthesis keeps every register (c5a22fc). The merged
+duplicates had made the RTL-match proof fail for most of the design; with
+them kept it passes on the synthesized netlist. The next `make signoff`
+from a clean checkout is the first run of the whole flow with that
+netlist, and it must be run with `SIGNOFF_ARGS=--record`, since its
+figures move. `make signoff` has not yet completed from a clean checkout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| picks per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, 2538528 |
-| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes | bench `test=workload`, 2538528 |
-| pick to south edge, uncontended | at most 7 cycles | 6 | bench `test=latency`, 2538528 |
-| completion south to north | at most 6 cycles | 5 | bench `test=latency`, 2538528 |
-| bench coverage | 90% of lines and branches | pass: nothing left uncovered, 2 of 532 points excluded with a reason | whole sign-off run on `build/flow_a` |
+| picks per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, whole run on `build/flow_g` |
+| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes | same |
+| pick to south edge, uncontended | at most 7 cycles | 6 | bench `test=latency`, same |
+| completion south to north | at most 6 cycles | 5 | same |
+| bench coverage | 90% of lines and branches | pass: nothing left uncovered, 2 of 532 points excluded with a reason | same |
 | mutants caught | 85% of 30, 70% of 20 | pass, both sets | same |
 | Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s, pick_order 108 s, no error | `make model`, 7150210 |
-| setup at SS, 1.25 ns, both modes | slack at least 0 | -264.8 ps in functional mode at SS (829 endpoints); met at TT and FF and in shift mode | same |
-| hold at SS and FF, both modes | slack at least 0 | functional -5.0 ps at SS, -42.3 ps at TT, -61.8 ps at FF (scan inputs); shift -293.5 ps at SS (paths between the APB and core trees), output hold -164.3 ps on `apb_prdata` | same |
-| clk_core insertion delay | at most 350 ps | 478.3 ps at SS, 342.8 ps at FF on the routed first tree; 377.3 ps at SS on the clock-tree stage of 52cb7ea | `make trunk-report` on `build/flow_a` with its SPEF; `runs/clock_tree.rst` |
-| clock skew across regions | at most 80 ps | 161.1 ps at SS, 145.0 ps at FF routed; 57.3 ps and 41.9 ps at the clock-tree stage of 52cb7ea | same |
-| port registers against their mean | within 25 ps | -45.0 ps at SS, -30.7 ps at FF routed; +18.5 ps and +15.9 ps at the clock-tree stage of 52cb7ea | same |
+| gate-level bench | every run passes on both netlists | 24 of 24 | whole run on `build/flow_g` |
+| setup at SS, 1.25 ns, both modes | slack at least 0 | -256.7 ps in functional mode at SS (308 endpoints) and -11.0 ps at TT (1); met in shift mode | same |
+| hold at SS and FF, both modes | slack at least 0 | functional -24.7 ps at FF (501 endpoints), -7.5 ps at TT; shift -26.5 ps at FF (636), -8.7 ps at TT; met at SS | same |
+| clk_core insertion delay | at most 350 ps | 502.6 ps at SS, 369.8 ps at FF | `make trunk-report` on `build/flow_g` |
+| clock skew across regions | at most 80 ps | 205.0 ps at SS, 172.8 ps at FF | same |
+| port registers against their mean | within 25 ps | -53.3 ps at SS, -46.6 ps at FF | same |
 | clk_core flops behind a region gate | at least 85% | 90.7% of 15,659 | same |
-| SLVT share | at most 32% of cells | 2.1% of 114,810 | `make slvt-share` on `build/flow_a` |
-| utilization | 54% at the start | 54.0% at the floorplan, 55.2% routed without fill | `make utilization` on `build/flow_a` |
-| cells | about 50,000 | 98,084 synthesized, 114,810 routed | `signoff` size, `build/flow_a` |
-| scan chains | about 16 of at most 700 flops | 16, the longest 1,044 flops; all 16 flushed on the routed netlist | `make scan-flush` on `build/flow_a` |
-| global-route overflow | none before detailed routing | 0 after the second route | `runs/second_pass.rst` |
-| detailed-route markers | none | 73, on clock-trunk nets | same |
-| static IR drop | at most 2% per rail | not measured: the workload run fails on the routed netlist (scan_out, below) | whole sign-off run |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off; LVS, equivalence, crossings, structure, grid and placement pass; DRC fails 3 rules (22 markers) and the routing check 71 markers, all on the clock trunk; gate-level bench, clock port skew and scan port constraints fail; the RTL-match check had not finished | same |
+| SLVT share | at most 32% of cells | 2.4% of 118,735 | `make slvt-share` on `build/flow_g` |
+| utilization | 54% at the start | 54.0% at the floorplan, 56.7% routed without fill | `make utilization` on `build/flow_g` |
+| cells | about 50,000 | 98,084 synthesized, 118,735 routed | `signoff` size, `build/flow_g` |
+| scan chains | about 16 of at most 700 flops | 16, the longest 1,044 flops; all 16 flushed on the routed netlist | `make scan-flush` on `build/flow_g` |
+| global-route overflow | none before detailed routing | 0 | `runs/third_pass.rst` |
+| detailed-route markers | none | 0 after 8 iterations | same |
+| static IR drop | at most 2% per rail | pass | whole run on `build/flow_g` |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off; DRC, LVS, equivalence, crossings, structure, grid, placement, power and IR drop pass; setup, hold, slew, clock port skew and the RTL match are open | same |
 
 The planned size of 50,000 cells is missed by about a factor of two even at
 the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
@@ -73,29 +74,25 @@ gives 100,000 planned cells, which the netlist meets. With 15,854 flops and
 
 Known weaknesses:
 
-- Setup misses at SS on the payload macros' address pins and the packer's
-  chunk registers. The second global route, which removed the
-  incremental route's overflow, detoured the payload address nets through
-  the crowded payload channels and took setup from -68.2 to -191.8 ps at
-  global route. Repair after that route in a new session stops with
-  GRT-0228.
-- All 73 markers that the detailed router left are on the clock trunk's
-  double-width nets (69 "Rect Only", 4 spacing), where the trunk drops to
-  its buffers on M2, M4 and M5.
-- The routed first clock tree misses insertion, skew and the port window.
-  The clock-tree change of 52cb7ea meets skew and the port window at the
-  clock-tree stage and leaves insertion 27 ps over, in the LVT regional
-  trees; it has not been routed.
-- The flow's SDC holds `scan_en` and `scan_mode` by case analysis, so
-  repair never buffered their nets (up to 1.9 ns of slew at the region
-  gates' test enables) and never saw shift mode, whose hold misses by up to
-  294 ps between the APB and core trees.
-- After stitching, `scan_out` carries the chain ends in functional mode,
-  while the RTL ties it low; the bench flags it, so the gate-level bench,
-  power and IR drop fail on the routed netlist. Gating `scan_out` with
-  `scan_mode` at stitching is the planned fix.
+- Setup misses at SS on the payload macros' write-data and address pins
+  and on the queue manager's ingress registers. The position select fans
+  out to 76 loads, and long wires reach the macros' pins, which all lie on
+  their west edges. Repair at global route reached -115.1 ps on its own
+  estimate and -252.3 ps once the repaired nets were routed.
+- 742 pins exceed the 320 ps slew limit at SS after routing, on the same
+  nets, for the same reason.
+- The routed clock trees are far from their placement estimate (502.6 ps
+  of insertion and 205.0 ps of skew at SS, against 377.3 and 57.3 ps at
+  the clock-tree stage). The worst are the QM leaf-6 tree, whose first
+  net runs about 40 um along the core's north edge, and some PK trees.
+  Hold misses at FF and the port skew come from there.
+- Shift-mode hold needed 3,709 buffers, because the APB tree's scan clock
+  can't track the core trunk at every corner with pad buffers.
 - Repair put RVT buffers on some clock nets (`wire*` cells), against the
   plan's LVT clock buffers.
+- The trunk uses double spacing at the minimum width, not the planned
+  double width, which the kit's rules forbid (even-multiple widths and
+  wide M5 bends).
 - The credit hold's bound holds only while tag waits are fair: a long tag
   shortage on one queue keeps the hold pointer there (`doc/models.rst`).
 
@@ -112,7 +109,7 @@ sign-off. ASAP7 comes from `$FLOW_HOME/platforms/asap7`.
 | `make bench`, `make coverage`, `make mutants` | the sign-off tool's bench, coverage and mutation checks |
 | `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left |
 | `make own-checks` | the project's own checks: floorplan and chains, scan flush, clock trunk report at SS and FF, SLVT share, utilization, four-state reset simulation on RTL and netlist |
-| `make signoff` | every stage to GDS, the layout picture (`make layout-image`), the own checks, then `signoff run signoff/hiiaka_vcs.toml -D flow=$(FLOW_BUILD)` |
+| `make signoff` | every stage to GDS, the layout picture (`make layout-image`), then the own checks (log in `build/own_checks.log`) beside `signoff run signoff/hiiaka_vcs.toml -D flow=$(FLOW_BUILD) -j 12 $(SIGNOFF_ARGS)`; after a change that moves the recorded figures, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make model` | the three Murphi models (outside CI) |
 
 The test command is `bash .ci/run`, which runs `make ci`. `build/` may be a
