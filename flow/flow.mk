@@ -46,9 +46,15 @@ SETUP_MARGIN_PS  ?= 0
 CTS_INPUT        ?= scan.odb
 
 # ROUTING
-GRT_ADJUST_M2       ?= 0.25
-GRT_ADJUST_M4       ?= 0.25
-GRT_ADJUST_VERTICAL ?= 0.25
+# Capacity the global router holds back on each layer. At 0.25 the netlist
+# that keeps every register left an overflow of 28 after 50 congestion
+# iterations, all in one column of GCells under the first payload pair's
+# low half (runs/make_signoff.rst); at 0.20 on every layer it converged in
+# 12 iterations. With 0.20 on M2 and M4 alone it converged too, but the
+# incremental route during repair then stopped with GRT-0229.
+GRT_ADJUST_M2       ?= 0.20
+GRT_ADJUST_M4       ?= 0.20
+GRT_ADJUST_VERTICAL ?= 0.20
 HOLD_MARGIN_PS      ?= 10
 SHIFT_HOLD_MARGIN_PS ?= 20
 # Share of nets, by slack, that the global router serves first while it
