@@ -1,0 +1,66 @@
+Post-route repair trial
+=======================
+
+The flow has no repair stage after detailed routing yet. This trial asked
+two things of the third pass's routed database (``build/flow_g/route.odb``,
+before fill): can the router patch a few changed nets on a routed block,
+and how much does repair on extracted parasitics gain. It ran outside the
+flow, with ``flow/eco_trial.tcl`` (4 threads, detailed routing on 6),
+while the first ``make signoff`` run shared the machine.
+
+Patching in place
+-----------------
+
+``detailed_route`` on the routed database re-routes every net. Read back
+unchanged, the router assigned tracks over all guides (556,067 vertical
+and 406,907 horizontal wires) and started its iteration 0 over the whole
+block. With repair before it and only the changed nets' wires removed
+(215 of 429 touched nets), the kept wires stood against the new routes,
+and iteration 0 reported 4,429,577 markers at 80% with 25 GB in use; we
+stopped it. ``global_route -start_incremental`` read the saved guides of a
+routed database in 9 s, unlike the GRT-0228 crash of the second pass,
+which came from a database after global route.
+
+Repair and a new route from the guides
+--------------------------------------
+
+The trial therefore repairs, routes the changed nets globally, removes
+every wire (118,439 nets) and routes the whole block again from the
+guides. On extracted parasitics (the kit's rules file, one extraction
+for both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup WNS / TNS (ps)
+     - FF hold (ps)
+     - Slew misses
+   * - routed database
+     - -266.7 / -24,234.5
+     - -20.1
+     - 742
+   * - ``repair_design -slew_margin 20 -cap_margin 10`` (485 buffers)
+     - -266.7 / -19,089.4
+     - -20.1
+     - 158
+   * - ``repair_timing -setup`` (1,187 resized, 30 cloned)
+     - -52.6 / -829.9
+     - -20.1
+     - 158
+   * - ``repair_timing -hold -hold_margin 5`` (87 buffers)
+     - -52.6 / -845.4
+     - +5.1
+     - 158
+
+These figures are optimistic. The timer reported "EST-0027 no estimated
+parasitics" after the first repair, so the nets that repair changed were
+timed without wire parasitics while the rest kept the extracted ones.
+
+The new detailed route from the guides converged like a first route:
+56,820 markers after iteration 0, 13,288 after 1 and 10,691 after 2 (70
+minutes on 6 threads, 20.8 GB peak). We stopped it in iteration 3 to free
+memory for the routing of ``build/flow_j`` (``runs/make_signoff.rst``).
+The repaired guides are in ``build/eco_dev/eco_grt.odb`` (not committed).
+Whether the routed result keeps the gain is not known yet: that needs
+the route to finish and a new extraction.
