@@ -97,7 +97,7 @@ What is left out:
 - Rumur's own liveness check did not finish its proof phase at this size,
   so the deadlock check is the invariant above.
 
-To confirm that the checks can fail, we ran two altered copies at 3 TLPs. With
+To confirm that the checks can fail, two altered copies ran at 3 TLPs. With
 the mask clear removed for non-posted entries, the mask invariant failed.
 With IDO treated as passing every posted TLP, the receiver assertion failed.
 

@@ -305,7 +305,7 @@ The pick loop
 
 The loop runs from the registered eligibility through a 16-way rotating
 priority to the pick register, and from the pick through the debit into the
-credit counters. We keep only a two-way select, a small bypass term, the
+credit counters. The design keeps only a two-way select, a small bypass term, the
 priority and the debit inside the cycle. Everything else is computed a cycle
 early from registered state.
 

@@ -3,7 +3,7 @@ Clock tree on the SS targets
 
 The first full pass missed three of the four clock targets at SS
 (``make trunk-report`` on ``cts.odb``, placement parasitics, clock wires
-estimated on M5). We measured where the insertion goes on that database
+estimated on M5). This page measures where the insertion goes on that database
 and changed ``flow/cts.tcl`` in three steps. Every run below is the
 clock-tree stage alone on the scan-stitched database of 40aa8d7, with
 4 threads, followed by the trunk report. None of these trees has been

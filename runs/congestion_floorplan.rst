@@ -2,8 +2,8 @@ Payload floorplan and global-route overflow
 ===========================================
 
 The first placements overflowed the global router around the middle of the
-payload share, so routing could not start. We read the congestion map of
-each run, traced the overflowing nets, and changed the floorplan until the
+payload share, so routing could not start. Each run's congestion map was
+read, the overflowing nets traced, and the floorplan changed until the
 estimate was nearly clean. All runs use M2 to M7 for signals, M4 to M7 for
 clocks, a 25% adjustment on every layer and the global router's own
 congestion iterations.

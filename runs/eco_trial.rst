@@ -16,8 +16,8 @@ unchanged, the router assigned tracks over all guides (556,067 vertical
 and 406,907 horizontal wires) and started its iteration 0 over the whole
 block. With repair before it and only the changed nets' wires removed
 (215 of 429 touched nets), the kept wires stood against the new routes,
-and iteration 0 reported 4,429,577 markers at 80% with 25 GB in use; we
-stopped it. ``global_route -start_incremental`` read the saved guides of a
+and iteration 0 reported 4,429,577 markers at 80% with 25 GB in use; it was
+stopped there. ``global_route -start_incremental`` read the saved guides of a
 routed database in 9 s, unlike the GRT-0228 crash of the second pass,
 which came from a database after global route.
 
@@ -59,7 +59,7 @@ timed without wire parasitics while the rest kept the extracted ones.
 
 The new detailed route from the guides converged like a first route:
 56,820 markers after iteration 0, 13,288 after 1 and 10,691 after 2 (70
-minutes on 6 threads, 20.8 GB peak). We stopped it in iteration 3 to free
+minutes on 6 threads, 20.8 GB peak). It was stopped in iteration 3 to free
 memory for the routing of ``build/flow_j`` (``runs/make_signoff.rst``).
 The repaired guides are in ``build/eco_dev/eco_grt.odb`` (not committed).
 Whether the routed result keeps the gain is not known yet: that needs

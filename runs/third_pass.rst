@@ -2,10 +2,9 @@ Third full pass
 ===============
 
 The second pass (``runs/second_pass.rst``) left five failure classes that
-came from the flow rather than the design. We changed the flow at dc53e43
-and took the placed database of the first pass (40aa8d7, unchanged
-scripts up to placement) through every later stage again in
-``build/flow_g``. Flow threads were 8, and detailed routing ran on 8
+came from the flow rather than the design. The flow changed at dc53e43,
+and the placed database of the first pass (40aa8d7, unchanged scripts up
+to placement) went through every later stage again in ``build/flow_g``. Flow threads were 8, and detailed routing ran on 8
 threads because a sign-off run shared the machine.
 
 Changes
@@ -182,7 +181,7 @@ above them:
 The clock-tree stage estimated 377.3 ps and 57.3 ps of skew with M5's
 resistance for every clock wire. The router is free to use M4 to M7 for
 clock nets, and the QM leaf-6 tree's first net runs along the core's north
-edge. We have not yet measured how much of the gap each cause explains.
+edge. How much of the gap each cause explains has not been measured yet.
 
 Whole sign-off run
 ------------------
