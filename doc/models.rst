@@ -54,7 +54,7 @@ enough to know for every pair whether a posted TLP is the older one. Order
 among non-posted and completion TLPs of different queues is free under PCIe,
 so it is not kept.
 
-We check:
+The model checks:
 
 - at the receiver, that no TLP has overtaken an older posted TLP unless PCIe
   allows it (RO on a posted or completion TLP, or IDO with a different
@@ -147,7 +147,7 @@ A partner model tracks the credits of the TLPs it has taken since its last
    * - run time
      - 81 s
 
-We check:
+The model checks:
 
 - that no pick overdraws the header or data counter,
 - that the partner never receives a TLP beyond the credits it advertised,
@@ -221,7 +221,7 @@ arrived before it and have not been granted.
    * - run time
      - 108 s
 
-We check:
+The model checks:
 
 - at each grant, that the TLP overtakes no older posted TLP that PCIe keeps
   it behind and no older TLP of its own posted queue,
