@@ -709,7 +709,9 @@ logic band of at least 28 um holds the trunk, the south port registers and
 most logic.
 
 The outline is fixed at the RTL freeze (commit 40aa8d7), sized from that
-netlist at 54% utilization:
+netlist at 54% utilization: 320 rows of 8,023 sites. The flow holds it
+(``CORE_ROWS``, ``CORE_SITES``), since a later netlist sized anew comes
+out a little different:
 
 .. list-table::
    :header-rows: 1

@@ -33,6 +33,18 @@ set rows [expr {round(sqrt($core_area / $::env(ASPECT_RATIO)) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 
+# The outline was fixed at the RTL freeze (specification, Outline): 320
+# rows of 8,023 sites. A later netlist keeps it, so CORE_ROWS and
+# CORE_SITES, when given, take the place of the sizing above. Sized anew,
+# the netlist that keeps every register came out one site narrower.
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+  set core_height [expr {$rows * $row_height}]
+}
+if {[info exists ::env(CORE_SITES)] && $::env(CORE_SITES) ne ""} {
+  set core_width [expr {$site_width * $::env(CORE_SITES)}]
+}
+
 # The macros' M4 pins lie on a 0.048 um grid from their origin, so the core
 # top must lie on that grid for a macro to be on track and flush with it.
 # Eight rows span a whole number of grid steps, so a margin of four to

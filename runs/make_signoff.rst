@@ -13,7 +13,7 @@ Run 1: clean checkout at be06598
 A new clone of be06598 with an empty build folder ran
 ``make signoff SIGNOFF_ARGS=--record`` (8 flow threads, 12 for detailed
 routing and 12 sign-off jobs, the Makefile's defaults). Trial runs of up
-to six threads shared the machine from the clock-tree stage on.
+to six threads (``runs/eco_trial.rst``) shared the machine from placement on.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,188 @@ Run 2: from global route to sign-off
 ``build/flow_j`` continued with the committed stages from ``grt.odb``:
 detailed route on 12 threads, final, GDS and the layout picture, then the
 own checks and ``signoff run`` whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Minutes
+     - Result
+   * - global route, repair and incremental route
+     - 10:16:14
+     - 33.3
+     - overflow 0 in round 1, before and after repair; 275 repair
+       buffers, 95 timing buffers, 1,007 resized, 239 hold buffers
+   * - detailed route (12 threads)
+     - 11:07:00
+     - 49.5
+     - 0 markers after iteration 8 (49,915 after iteration 0); 19.4 GB
+       peak; 928,814 um of wire
+   * - final (fill, extraction)
+     - 11:09:36
+     - 2.6
+     - SS setup -79.9 / -3,784.7 ps, FF hold -0.2 ps
+   * - GDS and layout picture
+     - 11:17:20
+     - 7.7
+     - ``runs/final.png``
+   * - own checks and ``signoff run`` whole
+     - see below
+     - 
+     - 
+
+Congestion after the first route of this pass:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              821035        400846           48.82%             0 /  0 /  0
+   M3             1098541        453233           41.26%             0 /  0 /  0
+   M4              837077        333451           39.84%             0 /  0 /  0
+   M5              879518        146037           16.60%             0 /  0 /  0
+   M6              732770        219351           29.93%             0 /  0 /  0
+   M7              780858         24367            3.12%             0 /  0 /  0
+   Total          5149799       1577285           30.63%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:05:21
+
+Detailed routing took 9 iterations where the third pass took 8, from
+about the same start:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 49915.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 10546.
+   [INFO DRT-0199]   Number of violations = 8052.
+   [INFO DRT-0199]   Number of violations = 572.
+   [INFO DRT-0199]   Number of violations = 52.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 8)
+
+The worst setup paths at SS are now in the flit packer, no longer on the
+payload write data:
+
+.. code-block:: text
+
+   u_flit_packer.chunk_data[108]$_DFFE_PP_/D                    1523.2 1603.1  -79.9
+   u_flit_packer.chunk_data[271]$_DFFE_PP_/D                    1521.4 1596.1  -74.7
+   u_flit_packer.u_accumulator.accumulator[1071]$_DFFE_PP_/D    1524.7 1580.9  -56.3
+   u_flit_packer.u_accumulator.accumulator[143]$_DFFE_PP_/D     1525.1 1575.0  -49.9
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` ran beside the sign-off command (log
+``build/own_checks.log``) on ``build/flow_j``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and chains (``check-floorplan``, ``check-scan``)
+     - pass; 16 chains of 202 to 1,047 flops, 15,904 scan flops
+   * - scan flush on the routed netlist
+     - pass, 16 of 16
+   * - trunk report, SS
+     - fail: insertion 400.8 ps, skew 120.2 ps, port registers -46.3 ps
+       from their mean; 90.6% of 15,709 flops gated
+   * - trunk report, FF
+     - fail: insertion 279.0 ps (passes), skew 94.2 ps, port registers
+       -34.1 ps
+   * - SLVT share
+     - pass, 1.6% of 116,623 cells
+   * - utilization
+     - pass, 54.0% at the floorplan, 55.7% routed without tap and fill
+   * - four-state reset on the RTL and the synthesized netlist
+     - pass, 11 of 11 each
+
+The trunk figures are better than the third pass's (502.6 ps, 205.0 ps
+and -53.3 ps at SS) but still miss every bar except the gated share.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hiiaka_vcs.toml -D flow=build/flow_j -j 12
+--record`` (signoff 1.6d), started by ``make signoff
+FLOW_BUILD=build/flow_j SIGNOFF_ARGS=--record`` at fe14ffc, both modes at
+SS, TT and FF, with ``signoff/pending`` as committed there (the rows of
+the third pass). The files that it reads did not change while it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, size, design, structure, placement, grid, lvs, coverage,
+       bench, crossings, gatesim, drc, power, mutants, parasitics,
+       macros, corners, equiv, exceptions, constrained, sdc, routing
+     - pass
+     - 
+   * - electrical
+     - 1 of 13: slew over 320 ps at 359 pins at SS, 71 at TT, 47 at FF
+       (both modes), worst 457.6 ps at ``place19248/A``; capacitance
+       over at one pin, ``_124018_/Y`` at 23.48 fF against 23.04 (every
+       corner and mode, not on the list)
+     - routed nets longer than repair's estimate
+   * - slack
+     - 33 of 36: setup -79.9 ps at SS (228 endpoints, -3.487 ns in all);
+       functional hold -4.2 ps at FF (4); shift hold -7.9 ps at FF (55)
+     - flit packer paths; the late QM leaf-6 tree at the ingress
+       registers
+   * - clocks
+     - 11 of 14: clock slew 73.9 ps at TT against 60 ps at 9 of 15,911
+       pins, both modes (not on the list); the port-skew row was stale,
+       since port skew now passes
+     - the QM leaf-6 tree
+   * - ir
+     - 1 of 2: VDD drop 2.28% (16 mV) against 2% at ``wire34320``
+       (352.8, 39.7 um), not on the list
+     - clock and repair buffers in the row below the first payload
+       pair's low half
+   * - rtl
+     - pass, 6 of 6 after 5,081 s
+     - 
+
+The run ended at 12:42:54, 1 h 25 min after it started:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hiiaka_vcs (not signed off): 24 passed; failed: ir, clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its worst paths, from the command's own reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. code-block:: text
+
+   func SS setup  -79.9 ps  u_flit_packer.u_aligner.header_head[1] -> u_flit_packer.chunk_data[108]
+   func SS setup  -74.7 ps  u_flit_packer.u_aligner.header_head[1] -> u_flit_packer.chunk_data[271]
+   func SS setup  -56.3 ps  u_flit_packer.u_accumulator.position[0] -> u_flit_packer.u_accumulator.accumulator[1071]
+   shift SS setup  met; worst +1138.5 ps, rst_core_n -> u_reset_sync.first_stage
+   func FF hold    -4.2 ps  fab_tx_data[294] -> u_queue_manager.ingress_data[294]
+   func FF hold    -1.7 ps  fab_tx_data[1019] -> u_queue_manager.ingress_data[1019]
+   shift FF hold   -7.9 ps  fab_tx_data[294] -> u_queue_manager.ingress_data[294]
+
+It is FAIL rather than OPEN because the list, written from the third pass,
+missed three classes that this layout brought (one pin's capacitance,
+clock slew at TT, IR drop) and held a port-skew row under which nothing
+failed any more. ``--record`` wrote the run's 18 figures to
+``runs/signoff.csv`` (generated by the sign-off command). ``signoff/pending``
+now holds a row for each failure of this run with its figure and cause,
+and no other.
+
+Against the third pass, setup at SS went from -256.7 to -79.9 ps (308 to
+228 endpoints), functional hold at FF from -24.7 to -4.2 ps (501 to 4
+endpoints), shift hold at FF from -26.5 to -7.9 ps (636 to 55), slew
+misses at SS from 742 to 359, and port skew now passes. Power is 80.9 mW
+and the cell area 15,089 um2 (sign-off's figures).
+
+What remains for this page's purpose: ``make signoff`` from a clean
+checkout of the present flow, to the end. The outline of this pass is one
+site narrower than the one fixed at the RTL freeze (core 433.19 um against
+433.24 um), because the floorplan sized the new netlist anew; the flow now
+holds the frozen outline (320 rows of 8,023 sites), so the next clean run
+has the freeze's outline and may differ from this one in detail.

@@ -206,3 +206,66 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - 15,504
+   * - make signoff from a clean checkout, placement (make_signoff.rst)
+     - be06598
+     - placement
+     - -0.1
+     - -0.1
+     - +27.6 (SS), -9.5 (FF)
+     - 
+     - 
+     - 14,078
+   * - same run, clock tree and repair
+     - be06598
+     - clock tree
+     - -26.7
+     - -659
+     - +25.4 (SS), -0.0 (FF)
+     - 
+     - 
+     - 14,792
+   * - same run, global route at 0.25 adjustment (stopped)
+     - be06598
+     - global route
+     - 
+     - 
+     - 
+     - 28
+     - 
+     - 
+   * - first route at 0.20 on M2 and M4 (build/flow_i, stopped in repair by GRT-0229)
+     - be06598 flow, adjustment on the command line
+     - global route
+     - -166.3
+     - -102,192
+     - -2.1 (SS), -46.8 (FF)
+     - 0
+     - 
+     - 
+   * - global route at 0.20 on every layer, repair and incremental route (build/flow_j)
+     - e6f90de
+     - global route
+     - -59.1
+     - -847
+     - +31.6 (SS), +0.5 (FF)
+     - 0
+     - 
+     - 15,239
+   * - same, detailed route and fill
+     - e6f90de
+     - final
+     - -79.9
+     - -3,785
+     - +25.4 (SS), -0.2 (FF)
+     - 
+     - 0
+     - 15,239
+   * - whole sign-off run on build/flow_j (make_signoff.rst), SIGNOFF FAIL
+     - fe14ffc
+     - sign-off
+     - -79.9
+     - -3,487
+     - -4.2 (FF), shift -7.9 (FF)
+     - 
+     - 0
+     - 15,089
