@@ -4,8 +4,9 @@ make signoff from a clean checkout
 ``make signoff`` rebuilds every stage from the committed sources, runs the
 project's own checks and then the sign-off command. This page records the
 first run of it from a clean checkout, where it stopped, the change that
-followed, and the pass that took the same database from there to a whole
-sign-off run.
+followed, the pass that took the same database from there to a whole
+sign-off run, and the second clean run, which went from the sources to the
+sign-off verdict in one command (Run 3).
 
 Run 1: clean checkout at be06598
 --------------------------------
@@ -302,9 +303,228 @@ endpoints), shift hold at FF from -26.5 to -7.9 ps (636 to 55), slew
 misses at SS from 742 to 359, and port skew now passes. Power is 80.9 mW
 and the cell area 15,089 um2 (sign-off's figures).
 
-What remains for this page's purpose: ``make signoff`` from a clean
-checkout of the present flow, to the end. The outline of this pass is one
-site narrower than the one fixed at the RTL freeze (core 433.19 um against
-433.24 um), because the floorplan sized the new netlist anew; the flow now
-holds the frozen outline (320 rows of 8,023 sites), so the next clean run
-has the freeze's outline and may differ from this one in detail.
+The next clean run (Run 3) has the freeze's outline, since the flow now
+holds it (320 rows of 8,023 sites), where this pass was one site narrower.
+
+Run 3: clean checkout at 10c28ef
+--------------------------------
+
+A new clone of 10c28ef with an empty build folder ran
+``make signoff SIGNOFF_ARGS=--record`` with the Makefile's defaults (8 flow
+threads, 12 for detailed routing, 12 sign-off jobs), alone on the machine
+until the sign-off command had run for an hour. It started at 14:38:18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Minutes
+     - Result
+   * - synthesis
+     - 14:40:11
+     - 1.9
+     - 98,235 cells, 15,904 flops
+   * - floorplan, power grid
+     - 14:41:58
+     - 1.8
+     - core 433.24 x 86.40 um, die 435.40 x 90.72 um; 54.0% starting
+       utilization
+   * - placement
+     - 15:05:29
+     - 23.5
+     - SS setup -7.7 ps, FF hold -10.1 ps
+   * - scan stitching
+     - 15:06:21
+     - 0.9
+     - ``scan.odb`` identical to ``build/flow_fp/scan.odb``, the test of
+       the frozen outline (same MD5)
+   * - clock tree and repair
+     - 15:19:27
+     - 13.1
+     - SS setup -23.2 / -322.5 ps, FF hold -2.1 ps; 5,221 hold buffers
+   * - shift-mode hold
+     - 15:21:25
+     - 2.0
+     - shift hold +43.8 ps (SS), +12.6 ps (FF); 3,766 hold buffers
+   * - global route, repair and incremental route
+     - 15:56:05
+     - 34.7
+     - overflow 0 in round 1 (first route 9 min 45 s), 0 after repair;
+       SS setup -343.3 ps before repair, -62.3 / -5,655.0 ps after, FF
+       hold -33.5 ps; 338 repair buffers, 116 timing buffers, 1,116
+       resized, 10 hold buffers
+   * - detailed route (12 threads)
+     - 16:43:50
+     - 47.8
+     - 0 markers after iteration 8 (52,477 after iteration 0); 19.8 GB
+       peak; 955,602 um of wire
+   * - final (fill, extraction)
+     - 16:47:50
+     - 4.0
+     - SS setup -103.0 / -13,461.6 ps, FF hold -38.0 ps (the flow's own
+       extraction)
+   * - GDS and layout picture
+     - 16:49:31
+     - 1.7
+     - ``runs/final.png``
+   * - own checks (beside the sign-off command)
+     - 16:59:38
+     - 10.1
+     - every check passes but the trunk report; see below
+   * - ``signoff run`` whole
+     - 18:55:34
+     - 126.0
+     - SIGNOFF FAIL: port skew failed and was not on the list; see below
+
+The first route's congestion, all layers with room in the payload
+channels:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              821157        425522           51.82%             0 /  0 /  0
+   M3             1098946        480576           43.73%             0 /  0 /  0
+   M4              836752        350952           41.94%             0 /  0 /  0
+   M5              880563        137939           15.66%             0 /  0 /  0
+   M6              732770        217830           29.73%             0 /  0 /  0
+   M7              780858         20372            2.61%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:09:45
+   round 1: global route overflow 0
+   round 1: overflow after repair 0
+
+Detailed routing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52477.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 11566.
+   [INFO DRT-0199]   Number of violations = 9390.
+   [INFO DRT-0199]   Number of violations = 662.
+   [INFO DRT-0199]   Number of violations = 59.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 8)
+
+Own checks
+~~~~~~~~~~
+
+From ``build/own_checks.log`` of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and chains (``check-floorplan``, ``check-scan``)
+     - pass; core 433.24 x 86.40 um, 54.0% at the floorplan; 16 chains of
+       202 to 1,047 flops, 15,904 scan flops
+   * - scan flush on the routed netlist
+     - pass, 16 of 16
+   * - trunk report, SS
+     - fail: insertion 499.6 ps, skew 191.1 ps, port registers -25.2 ps
+       from their mean; 90.6% of 15,709 flops gated
+   * - trunk report, FF
+     - fail: insertion 358.6 ps, skew 153.0 ps, port registers +26.4 ps
+   * - SLVT share
+     - pass, 1.9% of 116,959 cells
+   * - utilization
+     - pass, 54.0% at the start, 56.0% routed without tap and fill
+   * - four-state reset on the RTL and the synthesized netlist
+     - pass, 11 of 11 each
+
+The latest clock pin at SS is ``u_queue_manager.ingress_data[264]`` at
+499.6 ps, on the QM leaf-6 tree; the mean of the QM region is 348.5 ps.
+On ``build/flow_j`` the same report gave 400.8 ps and 120.2 ps: that tree
+moves with each placement, and this one is worse.
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hiiaka_vcs.toml -D flow=build/flow -j 12 --out
+build/signoff/hiiaka_vcs --record`` (signoff 1.6d), both modes at SS, TT
+and FF, with ``signoff/pending`` as committed at 10c28ef (the rows of
+``build/flow_j``). From 17:52 a second whole run (below) shared the
+machine with it, which is why the RTL match took 7,560 s against 5,081 s
+on ``build/flow_j``.
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 13 items passed, 3647 s
+           fail port_skew/func/SS/clk_core: 0.14318 ns (at most 0.0625), u_queue_manager.ingress_data[264]$_DFFE_PP_/CLK at 0.465, mean 0.3218; 39 of 5540 port registers over
+   PASS  rtl          6 of 6 items passed, 7560 s
+   SIGNOFF FAIL hiiaka_vcs (not signed off): 24 passed; failed: clocks; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 4:17:35
+   Exit status: 2
+
+``make signoff`` ran to the end, 4 h 17 min 35 s from the empty build
+folder to the verdict, with make's exit status 2 from the verdict. Every
+failure but one was on the list: port skew, which had passed on
+``build/flow_j`` and whose row had been taken out as stale, failed again
+(143.2 ps at SS against 62.5 ps, 39 of 5,540 port registers, the latest
+``u_queue_manager.ingress_data[264]`` on the QM leaf-6 tree). The list
+written from one placement did not hold for the next: the QM leaf-6 tree
+is the cause of port skew, clock slew and the hold misses on both passes,
+and its spread changes with each placement.
+
+The failures of this run, from the command's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items failing
+     - Worst
+   * - electrical, slew
+     - 6 (every mode and corner): 683 pins at SS in functional mode, 686
+       in shift mode, 334 at TT, 328 at FF
+     - 501.0 ps against 320 ps at ``place21371/A``
+   * - electrical, capacitance
+     - 6: one pin at every corner and mode
+     - ``_123975_/Y`` 24.02 fF against 23.04 fF at SS (24.13 at FF)
+   * - slack, setup
+     - 1: functional mode at SS, 489 endpoints, -10.17 ns in all
+     - -88.0 ps, ``fab_tx_valid`` to ``u_queue_manager.ingress_data[877]``
+   * - slack, hold
+     - 4: both modes at TT (7 endpoints) and FF (22 functional, 53 shift)
+     - -40.6 ps at FF, ``ingress_data[778]/QN`` to ``ingress_data[286]/SI``
+   * - clocks, port skew
+     - 3: functional mode at SS, TT and FF, 39 of 5,540 port registers
+     - 143.2 ps at SS against 62.5 ps
+   * - clocks, slew
+     - 2: both modes at TT, 10 of 15,911 clock pins
+     - 62.3 ps against 60 ps at ``u_queue_manager.ingress_data[782]``
+   * - ir
+     - 1: VDD
+     - 2.07% (14.5 mV) against 2% at ``clkload146`` (351.5, 39.7 um)
+
+Worst paths, from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
+
+.. code-block:: text
+
+   func SS setup   -88.0 ps  fab_tx_valid -> u_queue_manager.ingress_data[877]
+   func SS setup   -74.5 ps  u_flit_packer.u_accumulator.position[2] -> u_flit_packer.u_accumulator.accumulator[778]
+   func SS setup   -67.9 ps  u_flit_packer.u_accumulator.position[2] -> u_flit_packer.u_accumulator.accumulator[782]
+   shift SS setup  met; worst +1142.5 ps, rst_core_n -> u_reset_sync.first_stage
+   func FF hold    -40.6 ps  u_queue_manager.ingress_data[778] -> u_queue_manager.ingress_data[286] (SI)
+   func FF hold    -39.9 ps  u_queue_manager.ingress_data[302] -> u_queue_manager.ingress_data[273] (SI)
+   shift FF hold   -40.6 ps  u_queue_manager.ingress_data[778] -> u_queue_manager.ingress_data[286] (SI)
+
+The worst setup path runs from the input ``fab_tx_valid`` (0.5 ns of
+external delay) through the ingress write-enable tree: a ``BUFx2`` that
+takes 157.5 ps into a ``BUFx10`` driving 86 loads, then 147.1 ps in the
+``NAND2x1`` after it. The input's external delay counts from a clock
+arrival of 347.9 ps (the SDC's reference for the core's mean), while the
+capture register, on the QM leaf-7 tree, is clocked at 303.3 ps.
+The hold misses are scan-in hops between ingress registers whose clocks
+differ by the QM leaf-6 tree's spread; hold was repaired before routing
+on the estimate, and the routed tree is later at the capture end.
+
+Against ``build/flow_j`` this placement has more slew misses at SS (683
+against 359), a worse setup (-88.0 against -79.9 ps), worse hold at FF
+(-40.6 against -4.2 ps) and fails port skew, with a lower IR drop (2.07
+against 2.28%) and lower clock slew (62.3 against 73.9 ps). Power is
+81.7 mW and the cell area 15,172 um2 (sign-off's figures). The outline is
+the frozen one: die 435.40 x 90.72 um (39,499.7 um2), core 433.24 x
+86.40 um.

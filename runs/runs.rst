@@ -269,3 +269,48 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - 15,089
+   * - make signoff from a clean checkout (make_signoff.rst, Run 3), placement
+     - 10c28ef
+     - placement
+     - -7.7
+     - -7.7
+     - +27.6 (SS), -10.1 (FF)
+     - 
+     - 
+     - 14,182
+   * - same run, clock tree and repair
+     - 10c28ef
+     - clock tree
+     - -23.2
+     - -323
+     - +25.7 (SS), -2.1 (FF)
+     - 
+     - 
+     - 14,873
+   * - same run, global route, repair and incremental route
+     - 10c28ef
+     - global route
+     - -62.3
+     - -5,655
+     - +27.9 (SS), -33.5 (FF)
+     - 0
+     - 
+     - 15,321
+   * - same run, detailed route and fill
+     - 10c28ef
+     - final
+     - -103.0
+     - -13,462
+     - +20.3 (SS), -38.0 (FF)
+     - 
+     - 0
+     - 15,321
+   * - same run, whole sign-off run, SIGNOFF FAIL (port skew not on the list)
+     - 10c28ef
+     - sign-off
+     - -88.0
+     - -10,170
+     - -40.6 (FF), shift -40.6 (FF)
+     - 
+     - 0
+     - 15,172
