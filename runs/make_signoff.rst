@@ -528,3 +528,49 @@ against 2.28%) and lower clock slew (62.3 against 73.9 ps). Power is
 81.7 mW and the cell area 15,172 um2 (sign-off's figures). The outline is
 the frozen one: die 435.40 x 90.72 um (39,499.7 um2), core 433.24 x
 86.40 um.
+
+Run 4: whole sign-off run with the list brought up to date
+-----------------------------------------------------------
+
+At 17:52, once the clock checks had failed, ``signoff/pending`` got a
+port-skew row back and every row the figures of this build (6d3cd7c).
+A fresh clone of 6d3cd7c, with its ``build`` linked to Run 3's build
+folder, ran ``signoff run signoff/hiiaka_vcs.toml -D flow=build/flow -j 12
+--out build/signoff/hiiaka_vcs_open --record`` on Run 3's routed database,
+unchanged. Its ``--record`` wrote ``runs/signoff.csv``.
+
+It ran alone on the machine from 18:55 and ended at 19:57:01:
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 1564 s
+   OPEN  slack        31 of 36 items passed, 1567 s
+   OPEN  ir           1 of 2 items passed, 1926 s
+   OPEN  clocks       8 of 13 items passed, 3225 s
+   PASS  routing      6 of 6 items passed, 3477 s
+   FAIL  rtl          4 of 6 items passed, 7436 s
+           fail registers: 179 of 15956 registers' next states differ from the RTL: g_tracker[1].u_tracker_bank.result_events, g_tracker[2].u_tracker_bank.result_events, g_tracker[3].u_tracker_bank.result_events, u_tag_allocator.stage_group, u_tag_allocator.stage_in_group and 174 more
+           fail macros: 136 of 1532 macro inputs differ from the RTL: u_header_store.low_half/rclk, u_header_store.low_half/wclk, u_header_store.high_half/rclk, u_header_store.high_half/wclk, g_tracker[3].u_tracker_bank.u_sram.bank/addr_in[0] and 131 more
+           note: 15 registers of the RTL have no partner: g_tracker[3].u_tracker_bank.result_events[2], ...
+           note: 23 registers of the final netlist have no partner: g_tracker[1].u_tracker_bank.result_events[0], ...
+   SIGNOFF FAIL hiiaka_vcs (not signed off): 23 passed; failed: rtl; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failure of the timing, electrical, clock and IR checks was on the
+list, with no stale row: those four groups ended OPEN. The run as a whole
+ended SIGNOFF FAIL on the RTL match, which had passed 6 of 6 in Run 3 on
+the same database. The two runs' ``report.json`` give the same hash for
+each of their 30 inputs, and the RTL match's read scripts differ only in
+the output folder; Run 3 left no register without a partner, Run 4 left
+15 of the RTL and 23 of the netlist. The same inputs gave a proof once and
+a list of differences once, so the verdict of that check depends on the
+run. The cause inside the command has not been found. ``signoff/pending``
+now carries two rows for it whose reason starts with ``tool:``; no own
+check stands in for the RTL match yet, and the gate-level bench (24 of
+24 on the routed netlist in both runs) is the command's, not the
+project's. If the next whole run passes the RTL match, those rows are
+stale and must go.
+
+So the issue's last bar, a whole run that ends SIGNOFF OPEN, is not met
+yet: Run 3 missed it on a row taken out too early, Run 4 on the RTL
+match. ``runs/signoff.csv`` holds the 18 figures that Run 4 recorded;
+they equal Run 3's.

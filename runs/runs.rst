@@ -314,3 +314,12 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - 15,172
+   * - whole sign-off run on the same database with the list brought up to date (make_signoff.rst, Run 4), SIGNOFF FAIL on the RTL match alone
+     - 6d3cd7c
+     - sign-off
+     - -88.0
+     - -10,170
+     - -40.6 (FF), shift -40.6 (FF)
+     - 
+     - 0
+     - 15,172

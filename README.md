@@ -21,58 +21,61 @@ Murphi models (`doc/models.rst`).
 
 The RTL is frozen at commit 40aa8d7: from there on an RTL change needs a
 reason from a report, a review or a failing test. The outline is fixed
-with it (core 433.24 x 86.40 um, die 435.40 x 90.72 um, 39,499 um2, from 54%
-starting utilization; 320 rows of 8,023 sites, which the flow now holds).
-The netlist that keeps every register, sized anew, came out one site
-narrower (core 433.19 um, die 39,494.8 um2): the runs of
-`runs/make_signoff.rst` used that outline.
+with it (core 433.24 x 86.40 um, die 435.40 x 90.72 um, 39,499.7 um2, from
+54% starting utilization; 320 rows of 8,023 sites, which the flow holds).
 
-The block is **not signed off**. `make signoff` from a clean checkout
-(be06598, `runs/make_signoff.rst`) stopped at global route after 1 h 47 min
-with an overflow of 28, all in one column of GCells under the first payload
-pair. Global route now holds back 0.20 of each layer instead of 0.25
-(e6f90de). The same database then went through global route, detailed
-route (0 markers), GDS, the own checks and a whole `signoff run` in both
-modes at SS, TT and FF (`make signoff FLOW_BUILD=build/flow_j
-SIGNOFF_ARGS=--record` at fe14ffc, stages up to the clock tree reused from
-the clean run). That run ended SIGNOFF FAIL: three failures were not on the
-pending list (capacitance at one pin, clock slew at TT, IR drop 2.28%
-against 2%) and one row was stale (port skew now passes). The RTL match
-passed on the routed netlist (5,081 s). Every failure of
-that run is now listed in `signoff/pending` with its figure and cause. A
-whole run that ends SIGNOFF OPEN, from a clean checkout of the present
-flow, has not been made yet.
+The block is **not signed off**. `make signoff` from a clean checkout of
+10c28ef (`runs/make_signoff.rst`, Run 3) rebuilt every stage from the
+sources in one command, 4 h 17 min 35 s to the verdict: global route with
+no overflow, detailed route with 0 markers, GDS, the own checks and a
+whole `signoff run` in both modes at SS, TT and FF. It ended SIGNOFF FAIL,
+24 checks passing, because port skew failed again on this placement after
+its row had been taken out of `signoff/pending` as stale on the pass
+before. With the list brought up to date (6d3cd7c), a second whole
+`signoff run` on the same routed database (Run 4) ended with the timing,
+electrical, clock and IR checks OPEN (every failure listed, no stale
+row) but SIGNOFF FAIL on the RTL match, which had passed 6 of 6 in Run 3
+on identical inputs (the same hash for each of the 30 inputs). That check
+gave a proof once and 179 differing registers once, so its verdict
+depends on the run; `signoff/pending` lists it with a `tool:` reason, and
+no own check stands in for it yet. No whole run has ended SIGNOFF OPEN
+yet.
 
-The figures below come from that run on `build/flow_j` unless a row
-names another.
+The figures below come from that database (clean build of 10c28ef, whole
+sign-off run at 6d3cd7c) unless a row names another; Runs 3 and 4 gave the
+same figures. The failure classes: setup at SS (-88.0 ps, 489 endpoints),
+hold at TT and FF in both modes (-40.6 ps), slew (683 pins at SS) and
+capacitance (1 pin), port skew (143.2 ps) and clock slew (62.3 ps at TT),
+IR drop on VDD (2.07%), and the RTL match in Run 4 only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| picks per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, whole run on `build/flow_j` |
+| picks per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, whole run at 6d3cd7c on the clean build of 10c28ef |
 | payload in and out per cycle | at least 64 bytes | 64 and 64 bytes | same |
 | pick to south edge, uncontended | at most 7 cycles | 6 | bench `test=latency`, same |
 | completion south to north | at most 6 cycles | 5 | same |
-| bench coverage | 90% of lines and branches | pass: nothing left uncovered, 2 of 532 points excluded with a reason | same |
-| mutants caught | 85% of 30, 70% of 20 | pass, both sets | same |
+| bench coverage | 90% of lines and branches | 100% of 917 lines and 392 branches; one exclusion with a reason, matching 2 points | same |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | same |
 | Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s, pick_order 108 s, no error | `make model`, 7150210 |
-| gate-level bench | every run passes on both netlists | 24 of 24 | whole run on `build/flow_j` |
-| setup at SS, 1.25 ns, both modes | slack at least 0 | -79.9 ps in functional mode at SS (228 endpoints, -3.49 ns in all); met at TT and FF and in shift mode | same |
-| hold at SS and FF, both modes | slack at least 0 | functional -4.2 ps at FF (4 endpoints); shift -7.9 ps at FF (55); met at SS and TT | same |
-| electrical limits | none over | slew over 320 ps at 359 pins at SS, 71 at TT, 47 at FF; capacitance over at 1 pin (23.48 fF against 23.04) | same |
-| clock slew | at most 60 ps at TT | 73.9 ps at 9 of 15,911 clock pins | same |
-| clock port skew | at most 62.5 ps | pass | same |
-| static IR drop | at most 2% per rail | 2.28% on VDD (16 mV), VSS passes | same |
-| clk_core insertion delay | at most 350 ps | 400.8 ps at SS, 279.0 ps at FF | `make trunk-report` on `build/flow_j` |
-| clock skew across regions | at most 80 ps | 120.2 ps at SS, 94.2 ps at FF | same |
-| port registers against their mean | within 25 ps | -46.3 ps at SS, -34.1 ps at FF | same |
+| gate-level bench | every run passes on both netlists | 24 of 24 | whole run at 6d3cd7c on the clean build of 10c28ef |
+| setup at SS, 1.25 ns, both modes | slack at least 0 | -88.0 ps in functional mode at SS (489 endpoints, -10.17 ns in all); met at TT and FF and in shift mode | same |
+| hold at SS, TT and FF, both modes | slack at least 0 | -40.6 ps at FF (22 functional, 53 shift endpoints), -18.8 ps at TT (7 in each mode); met at SS | same |
+| electrical limits | none over | slew over 320 ps at 683 pins at SS (686 in shift mode), 334 at TT, 328 at FF, worst 501.0 ps; capacitance over at 1 pin (24.02 fF against 23.04 at SS) | same |
+| clock slew | at most 60 ps at TT | 62.3 ps at 10 of 15,911 clock pins | same |
+| clock port skew | at most 62.5 ps | 143.2 ps at SS, 128.9 at TT, 121.3 at FF; 39 of 5,540 port registers over | same |
+| static IR drop | at most 2% per rail | 2.07% on VDD (14.5 mV), VSS passes | same |
+| power | no budget in the specification; reported only | 81.7 mW on the workload at TT | same |
+| clk_core insertion delay | at most 350 ps | 499.6 ps at SS, 358.6 ps at FF | `make trunk-report` in the clean run of 10c28ef |
+| clock skew across regions | at most 80 ps | 191.1 ps at SS, 153.0 ps at FF | same |
+| port registers against their mean | within 25 ps | -25.2 ps at SS, +26.4 ps at FF (the 1,130 registers the report counts; see below) | same |
 | clk_core flops behind a region gate | at least 85% | 90.6% of 15,709 | same |
-| SLVT share | at most 32% of cells | 1.6% of 116,623 | `make slvt-share` on `build/flow_j` |
-| utilization | 54% at the start | 54.0% at the floorplan, 55.7% routed without tap and fill | `make utilization` on `build/flow_j` |
-| cells | about 50,000 | 98,225 synthesized, 116,623 routed | own checks on `build/flow_j` |
-| scan chains | about 16 of at most 700 flops | 16, the longest 1,047 flops; all 16 flushed on the routed netlist | `make scan-flush` on `build/flow_j` |
-| global-route overflow | none before detailed routing | 0 | `runs/make_signoff.rst` |
+| SLVT share | at most 32% of cells | 1.9% of 116,959 | `make slvt-share`, same |
+| utilization | 54% at the start | 54.0% at the floorplan, 56.0% routed without tap and fill | `make utilization`, same |
+| cells | about 50,000 | 98,225 synthesized, 116,959 routed | whole run at 6d3cd7c on the clean build of 10c28ef |
+| scan chains | about 16 of at most 700 flops | 16, the longest 1,047 flops; all 16 flushed on the routed netlist | `make scan-flush` in the clean run of 10c28ef |
+| global-route overflow | none before detailed routing | 0 | `runs/make_signoff.rst`, Run 3 |
 | detailed-route markers | none | 0 after 9 iterations | same |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off, SIGNOFF FAIL with 24 checks passing (DRC, LVS, the RTL match, equivalence, crossings, structure, grid, placement, routing, power, gate-level bench, coverage among them); setup, hold, slew, capacitance, clock slew and IR drop now listed in `signoff/pending` | whole run on `build/flow_j` |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 23 checks passing (DRC, LVS, equivalence, crossings, structure, grid, placement, routing, power, gate-level bench, coverage among them); slack, electrical, clocks and ir open with each failure listed in `signoff/pending`; the RTL match failed here and passed 6 of 6 in Run 3 on identical inputs | whole run at 6d3cd7c on the clean build of 10c28ef |
 
 The planned size of 50,000 cells is missed by about a factor of two even at
 the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
@@ -83,27 +86,41 @@ gives 100,000 planned cells, which the netlist meets. With 15,854 flops and
 
 Known weaknesses:
 
-- Setup misses at SS in the flit packer, from the aligner's header
-  position and the accumulator's position to `chunk_data` and the
-  accumulator (-79.9 ps). Repair at global route reached -59.1 ps and
+- Setup misses at SS (-88.0 ps): from `fab_tx_valid` through the ingress
+  write-enable tree into the ingress registers, and in the flit packer's
+  accumulator (-74.5 ps). Repair at global route reached -62.3 ps and
   detailed routing lost the rest; the flow has no repair after detailed
   routing yet. A trial of one (`runs/eco_trial.rst`) gained on its own
   estimate but has not been routed to the end.
-- 359 pins exceed the 320 ps slew limit at SS after routing, and one pin
+- 683 pins exceed the 320 ps slew limit at SS after routing, and one pin
   its capacitance limit, where routed nets are longer than repair's
   estimate.
-- The routed clock trees are far from their placement estimate (400.8 ps
-  of insertion and 120.2 ps of skew at SS). The worst is the QM leaf-6
-  tree: its gate's output and root buffer nets are long, and its root
-  buffer drives 16 buffers over 58.7 fF (third pass). Hold misses at FF,
-  the clock slew at TT and the port registers' spread come from there,
-  and on the third pass the ingress registers' hold needed chains of up
-  to 20 buffers, which cost setup at SS.
-- IR drop on VDD is 2.28% in the row just below the first payload pair's
-  low half, where that tree's macro pad buffers and a repair buffer on a
-  clock net sit; the third pass, with another placement, stood at 2.00%.
-- Shift-mode hold needed 3,773 buffers, because the APB tree's scan clock
-  can't track the core trunk at every corner with pad buffers.
+- The routed clock trees are far from their placement estimate (499.6 ps
+  of insertion and 191.1 ps of skew at SS). The worst is the QM leaf-6
+  tree, whose spread changes with each placement: port skew passed on
+  `build/flow_j` and fails on the clean build (143.2 ps), and the hold
+  misses at TT and FF, the clock slew at TT and the port registers'
+  spread come from there. On an earlier pass the ingress registers' hold
+  needed chains of up to 20 buffers, which cost setup at SS.
+- The trunk report counts 1,130 port registers: flops whose D comes from,
+  or whose output drives, a `fab_` or `lnk_` port through buffers and
+  inverters only. Sign-off's port-skew check counts 5,540, the ingress
+  data registers (fed through their enable logic) among them, so the
+  report's port-register bar passes or fails on the narrower set.
+- IR drop on VDD is 2.07% in the row just below the first payload pair's
+  low half, at a clock-tree load cell; `build/flow_j` missed at the same
+  spot (2.28%).
+- Shift-mode hold needed 3,766 buffers. In shift mode one clock,
+  `scan_clk`, drives the APB and core trees, so the functional D-pin
+  paths between them are timed for hold there as well; on `build/flow_j`
+  the paths from `u_config_sync.image` to `u_config_sync.weights` carry
+  chains of about 27 hold buffers. Which stage put them there has not
+  been traced.
+- The sign-off command's RTL match gave opposite verdicts on identical
+  inputs (Runs 3 and 4 of `runs/make_signoff.rst`). It stays open with a
+  `tool:` reason; the project has no check of its own that stands in for
+  it yet, and the next whole run may pass it, which would make those rows
+  stale.
 - Repair put RVT buffers on some clock nets (`wire*` cells), against the
   plan's LVT clock buffers.
 - The trunk uses double spacing at the minimum width, not the planned
