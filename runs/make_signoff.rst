@@ -570,7 +570,7 @@ check stands in for the RTL match yet, and the gate-level bench (24 of
 project's. If the next whole run passes the RTL match, those rows are
 stale and must go.
 
-So the issue's last bar, a whole run that ends SIGNOFF OPEN, is not met
+So a whole run that ends SIGNOFF OPEN, the goal of this page, is not met
 yet: Run 3 missed it on a row taken out too early, Run 4 on the RTL
 match. ``runs/signoff.csv`` holds the 18 figures that Run 4 recorded;
 they equal Run 3's.
