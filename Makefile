@@ -54,7 +54,8 @@ ci:
 # Every stage from the sources to GDS, the project's own checks, then the
 # sign-off command. An own check that fails is reported and the rest go on;
 # the sign-off verdict decides the exit status.
-OWN_CHECKS := check-floorplan check-scan scan-flush trunk-report slvt-share utilization reset-xcheck reset-xcheck-netlist
+OWN_CHECKS := check-floorplan check-scan scan-flush trunk-report slvt-share utilization reset-xcheck reset-xcheck-netlist \
+              rtl-lockstep rtl-lockstep-selftest
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \

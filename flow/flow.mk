@@ -200,6 +200,18 @@ SCAN_FLUSH_DB ?= $(FLOW_BUILD)/final.odb
 scan-flush: $(SCAN_FLUSH_DB) tests/scan/scan_flush_tb.v scripts/scan_flush.sh
 	scripts/scan_flush.sh $(SCAN_FLUSH_DB) $(FLOW_BUILD)/reports/scan.chains.txt
 
+# RTL LOCKSTEP: random cycles on the RTL and on the netlist of LOCKSTEP_DB,
+# every output compared; then the check's own test on the same netlist.
+.PHONY: rtl-lockstep rtl-lockstep-selftest
+
+LOCKSTEP_DB ?= $(FLOW_BUILD)/final.odb
+
+rtl-lockstep: $(LOCKSTEP_DB) tests/lockstep/rtl_lockstep_tb.v scripts/rtl_lockstep.sh
+	LOCKSTEP_DIR=$(FLOW_BUILD)/lockstep bash scripts/rtl_lockstep.sh $(LOCKSTEP_DB)
+
+rtl-lockstep-selftest: $(LOCKSTEP_DB) tests/lockstep/selftest.sh
+	LOCKSTEP_DIR=$(FLOW_BUILD)/lockstep_selftest bash tests/lockstep/selftest.sh $(LOCKSTEP_DB)
+
 check-scan: $(FLOW_BUILD)/scan.odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	@CHECK_SCAN=1 CHECK_DB=$(FLOW_BUILD)/scan.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_scan.log 2>&1; \

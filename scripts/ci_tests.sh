@@ -2,7 +2,8 @@
 # Landing test: bench, coverage and mutants through the sign-off tool, the
 # own reset and check self-tests, the flow through placement and scan
 # stitching, early sign-off on the placed database, and the floorplan, chain
-# and scan flush checks.
+# and scan flush checks and the lockstep comparison of the scan-stitched
+# netlist with the RTL.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -40,6 +41,8 @@ step check-floorplan make check-floorplan
 step scan make scan
 step check-scan make check-scan
 step scan-flush make scan-flush SCAN_FLUSH_DB=build/flow/scan.odb
+step rtl-lockstep make rtl-lockstep LOCKSTEP_DB=build/flow/scan.odb
+step rtl-lockstep-selftest make rtl-lockstep-selftest LOCKSTEP_DB=build/flow/scan.odb
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
