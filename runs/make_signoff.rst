@@ -6,7 +6,8 @@ project's own checks and then the sign-off command. This page records the
 first run of it from a clean checkout, where it stopped, the change that
 followed, the pass that took the same database from there to a whole
 sign-off run, and the second clean run, which went from the sources to the
-sign-off verdict in one command (Run 3).
+sign-off verdict in one command (Run 3). Runs 4 and 5 are whole sign-off
+runs on Run 3's routed database; Run 5 is the first to end SIGNOFF OPEN.
 
 Run 1: clean checkout at be06598
 --------------------------------
@@ -574,3 +575,94 @@ So a whole run that ends SIGNOFF OPEN, the goal of this page, is not met
 yet: Run 3 missed it on a row taken out too early, Run 4 on the RTL
 match. ``runs/signoff.csv`` holds the 18 figures that Run 4 recorded;
 they equal Run 3's.
+
+Run 5: whole sign-off runs at 3eebdb6, SIGNOFF OPEN
+---------------------------------------------------
+
+Two fresh clones, each with its ``build`` linked to Run 3's build folder,
+ran ``signoff run signoff/hiiaka_vcs.toml -D flow=build/flow -j 7 --out
+build/signoff/hiiaka_vcs_run5a --record`` (and ``_run5b``) side by side
+from 21:00:35 on Run 3's routed database, unchanged:
+
+- Run 5a: commit 3eebdb6, ``signoff/pending`` as committed, with the two
+  RTL-match rows of Run 4.
+- Run 5b: the same tree with those two rows taken out (a local commit,
+  809833b, not on the main line), for the case that the RTL match passed.
+
+Both ended SIGNOFF OPEN, Run 5a at 22:16:05 (1 h 15 min 30 s) and Run 5b
+at 22:19:01. Run 5a's lines for the open checks and the RTL match:
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 1842 s
+           fail slew/func/SS: 683 pins over; worst place21371/A 0.501 ns (at most 0.32), _132444_/A 0.4642 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _123975_/Y 24.02 fF (at most 23.04)
+           ... the same two kinds at TT and FF and in shift mode: 12 failing items in all
+   OPEN  slack        31 of 36 items passed, 1845 s
+           fail setup/func/SS: -0.087973 ns (at least 0), fab_tx_valid to u_queue_manager.ingress_data[877]$_DFFE_PP_/D; 489 of 33228 endpoints miss, by 10.17 ns in all
+           fail hold/func/TT: -0.018819 ns (at least 0), u_queue_manager.ingress_data[302]$_DFFE_PP_/QN to u_queue_manager.ingress_data[273]$_DFFE_PP_/SI; 7 of 33222 endpoints miss
+           fail hold/func/FF: -0.040598 ns (at least 0), u_queue_manager.ingress_data[778]$_DFFE_PP_/QN to u_queue_manager.ingress_data[286]$_DFFE_PP_/SI; 22 of 33222 endpoints miss
+           fail hold/shift/TT: -0.018819 ns (at least 0), ...; 7 of 33207 endpoints miss
+           fail hold/shift/FF: -0.040598 ns (at least 0), ...; 53 of 33207 endpoints miss
+   OPEN  ir           1 of 2 items passed, 1986 s
+           fail drop/VDD: 2.0681 % (at most 2), 14.5 mV at clkload146 (351.486, 39.69)
+   OPEN  clocks       8 of 13 items passed, 3123 s
+           fail port_skew/func/SS/clk_core: 0.14318 ns (at most 0.0625), u_queue_manager.ingress_data[264]$_DFFE_PP_/CLK at 0.465, mean 0.3218; 39 of 5540 port registers over
+           fail slew/func/TT: 62.266 ps (at most 60), u_queue_manager.ingress_data[782]$_DFFE_PP_/CLK; 10 of 15911 pins over
+           fail port_skew/func/TT/clk_core: 0.12886 ns (at most 0.0625), ...
+           fail port_skew/func/FF/clk_core: 0.12128 ns (at most 0.0625), ...
+           fail slew/shift/TT: 62.266 ps (at most 60), ...
+   PASS  rtl          6 of 6 items passed, 4522 s
+           note: nothing fails under the pending row hiiaka_vcs:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+           note: nothing fails under the pending row hiiaka_vcs:rtl:macros in signoff 1.6d: remove the row if its fault is mended
+   SIGNOFF OPEN hiiaka_vcs (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(Each failing line also quotes its row of ``signoff/pending``; those
+quotes and the repeated lines are cut here.) Run 5b printed the same lines
+without the two notes, its RTL match passing 6 of 6 in 4,699 s. The 30
+input hashes of Run 5a's ``report.json`` equal Run 4's, and its
+``--record`` left ``runs/signoff.csv`` unchanged; every figure but the
+RTL simulation time equals Run 4's.
+
+The failures, 23 items in four checks, all on the list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Items
+     - Worst
+   * - setup
+     - 1 (functional mode, SS)
+     - -88.0 ps, 489 endpoints, -10.17 ns in all
+   * - hold
+     - 4 (TT and FF, both modes)
+     - -40.6 ps at FF (22 functional, 53 shift endpoints); -18.8 ps at TT (7 each)
+   * - slew
+     - 6 (every corner, both modes)
+     - 683 pins at SS (686 in shift mode), 334 at TT, 328 at FF; 501.0 ps against 320
+   * - capacitance
+     - 6 (every corner, both modes)
+     - 1 pin, 24.02 fF at SS (24.13 at FF) against 23.04
+   * - clock port skew
+     - 3 (SS, TT, FF)
+     - 143.2 ps at SS against 62.5; 39 of 5,540 port registers
+   * - clock slew
+     - 2 (TT, both modes)
+     - 62.3 ps against 60; 10 of 15,911 clock pins
+   * - IR drop
+     - 1 (VDD)
+     - 2.07% (14.5 mV) against 2%
+
+The RTL match has now passed in Runs 3, 5a and 5b and failed in Run 4, on
+the same inputs each time. The command treats a ``tool:`` row under which
+nothing fails as a note, not as a stale row, so the two rows stay on the
+list: nothing shows that the cause of Run 4's result is gone. The
+project's lockstep comparison of the routed netlist with the RTL
+(``runs/rtl_lockstep.rst``) stands in for the check meanwhile.
+
+This meets the goal of this page: ``make signoff`` rebuilt every stage
+from a clean checkout (Run 3), and a whole sign-off run in both modes on
+that build ended SIGNOFF OPEN with every failure on the list (Run 5a, at
+3eebdb6). The block is not signed off: SIGNOFF PASS needs the 23 items
+above closed.

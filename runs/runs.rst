@@ -323,3 +323,21 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - 15,172
+   * - whole sign-off run on the same database (make_signoff.rst, Run 5a), SIGNOFF OPEN: every failure on the list, the RTL match proved
+     - 3eebdb6
+     - sign-off
+     - -88.0
+     - -10,170
+     - -40.6 (FF), shift -40.6 (FF)
+     - 
+     - 0
+     - 15,172
+   * - lockstep comparison of the routed netlist with the RTL (rtl_lockstep.rst), 4 seeds of 3,000 cycles, no difference
+     - see rtl_lockstep.rst
+     - final netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

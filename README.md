@@ -28,36 +28,35 @@ The block is **not signed off**. `make signoff` from a clean checkout of
 10c28ef (`runs/make_signoff.rst`, Run 3) rebuilt every stage from the
 sources in one command, 4 h 17 min 35 s to the verdict: global route with
 no overflow, detailed route with 0 markers, GDS, the own checks and a
-whole `signoff run` in both modes at SS, TT and FF. It ended SIGNOFF FAIL,
-24 checks passing, because port skew failed again on this placement after
-its row had been taken out of `signoff/pending` as stale on the pass
-before. With the list brought up to date (6d3cd7c), a second whole
-`signoff run` on the same routed database (Run 4) ended with the timing,
-electrical, clock and IR checks OPEN (every failure listed, no stale
-row) but SIGNOFF FAIL on the RTL match, which had passed 6 of 6 in Run 3
-on identical inputs (the same hash for each of the 30 inputs). That check
-gave a proof once and 179 differing registers once, so its verdict
-depends on the run; `signoff/pending` lists it with a `tool:` reason, and
-no own check stands in for it yet. No whole run has ended SIGNOFF OPEN
-yet.
+whole `signoff run` in both modes at SS, TT and FF. A whole `signoff run`
+at 3eebdb6 on that routed database (Run 5a) ended **SIGNOFF OPEN**: 24
+checks passed and every failure of the four open checks (slack,
+electrical, clocks, IR) is on the list in `signoff/pending`, with no
+stale row. The sign-off command's RTL match proved the netlist equal to
+the RTL in Runs 3, 5a and 5b but found 179 registers different in Run 4,
+on identical inputs; its two rows stay on the list with a `tool:`
+reason, and the project's lockstep comparison (`make rtl-lockstep`,
+`runs/rtl_lockstep.rst`) stands in for it.
 
 The figures below come from that database (clean build of 10c28ef, whole
-sign-off run at 6d3cd7c) unless a row names another; Runs 3 and 4 gave the
-same figures. The failure classes: setup at SS (-88.0 ps, 489 endpoints),
-hold at TT and FF in both modes (-40.6 ps), slew (683 pins at SS) and
-capacitance (1 pin), port skew (143.2 ps) and clock slew (62.3 ps at TT),
-IR drop on VDD (2.07%), and the RTL match in Run 4 only.
+sign-off run at 3eebdb6, Run 5a) unless a row names another; Runs 3, 4
+and 5b gave the same figures. The failure classes, 23 items in all:
+setup at SS (1 item, -88.0 ps, 489 endpoints), hold at TT and FF in both
+modes (4 items, -40.6 ps at FF), slew (6 items, 683 pins at SS, worst
+501.0 ps) and capacitance (6 items, 1 pin, 24.02 fF against 23.04), clock
+port skew (3 items, 143.2 ps at SS), clock slew (2 items, 62.3 ps at TT)
+and IR drop on VDD (1 item, 2.07%).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| picks per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, whole run at 6d3cd7c on the clean build of 10c28ef |
+| picks per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, whole run at 3eebdb6 on the clean build of 10c28ef (Run 5a) |
 | payload in and out per cycle | at least 64 bytes | 64 and 64 bytes | same |
 | pick to south edge, uncontended | at most 7 cycles | 6 | bench `test=latency`, same |
 | completion south to north | at most 6 cycles | 5 | same |
 | bench coverage | 90% of lines and branches | 100% of 917 lines and 392 branches; one exclusion with a reason, matching 2 points | same |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | same |
 | Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s, pick_order 108 s, no error | `make model`, 7150210 |
-| gate-level bench | every run passes on both netlists | 24 of 24 | whole run at 6d3cd7c on the clean build of 10c28ef |
+| gate-level bench | every run passes on both netlists | 24 of 24 | whole run at 3eebdb6 on the clean build of 10c28ef (Run 5a) |
 | setup at SS, 1.25 ns, both modes | slack at least 0 | -88.0 ps in functional mode at SS (489 endpoints, -10.17 ns in all); met at TT and FF and in shift mode | same |
 | hold at SS, TT and FF, both modes | slack at least 0 | -40.6 ps at FF (22 functional, 53 shift endpoints), -18.8 ps at TT (7 in each mode); met at SS | same |
 | electrical limits | none over | slew over 320 ps at 683 pins at SS (686 in shift mode), 334 at TT, 328 at FF, worst 501.0 ps; capacitance over at 1 pin (24.02 fF against 23.04 at SS) | same |
@@ -71,11 +70,11 @@ IR drop on VDD (2.07%), and the RTL match in Run 4 only.
 | clk_core flops behind a region gate | at least 85% | 90.6% of 15,709 | same |
 | SLVT share | at most 32% of cells | 1.9% of 116,959 | `make slvt-share`, same |
 | utilization | 54% at the start | 54.0% at the floorplan, 56.0% routed without tap and fill | `make utilization`, same |
-| cells | about 50,000 | 98,225 synthesized, 116,959 routed | whole run at 6d3cd7c on the clean build of 10c28ef |
+| cells | about 50,000 | 98,225 synthesized, 116,959 routed | whole run at 3eebdb6 on the clean build of 10c28ef (Run 5a) |
 | scan chains | about 16 of at most 700 flops | 16, the longest 1,047 flops; all 16 flushed on the routed netlist | `make scan-flush` in the clean run of 10c28ef |
 | global-route overflow | none before detailed routing | 0 | `runs/make_signoff.rst`, Run 3 |
 | detailed-route markers | none | 0 after 9 iterations | same |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 23 checks passing (DRC, LVS, equivalence, crossings, structure, grid, placement, routing, power, gate-level bench, coverage among them); slack, electrical, clocks and ir open with each failure listed in `signoff/pending`; the RTL match failed here and passed 6 of 6 in Run 3 on identical inputs | whole run at 6d3cd7c on the clean build of 10c28ef |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 24 checks passing (DRC, LVS, RTL match, equivalence, crossings, structure, grid, placement, routing, power, gate-level bench, coverage among them); slack, electrical, clocks and ir open with each failure listed in `signoff/pending` | whole run at 3eebdb6 on the clean build of 10c28ef (Run 5a) |
 
 The planned size of 50,000 cells is missed by about a factor of two even at
 the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
@@ -117,10 +116,12 @@ Known weaknesses:
   chains of about 27 hold buffers. Which stage put them there has not
   been traced.
 - The sign-off command's RTL match gave opposite verdicts on identical
-  inputs (Runs 3 and 4 of `runs/make_signoff.rst`). It stays open with a
-  `tool:` reason; the project has no check of its own that stands in for
-  it yet, and the next whole run may pass it, which would make those rows
-  stale.
+  inputs: a proof in Runs 3, 5a and 5b of `runs/make_signoff.rst`, 179
+  differing registers in Run 4. It stays open with a `tool:` reason. The
+  lockstep comparison that stands in is a simulation, not a proof: four
+  seeds of 3,000 random cycles, with about a tenth of the output digits
+  unknown in the RTL and so not judged, and in a trial it caught 5 of 14
+  single-gate changes to the routed netlist (`runs/rtl_lockstep.rst`).
 - Repair put RVT buffers on some clock nets (`wire*` cells), against the
   plan's LVT clock buffers.
 - The trunk uses double spacing at the minimum width, not the planned
@@ -138,10 +139,10 @@ sign-off. ASAP7 comes from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing test: lint, bench, coverage and mutants through `signoff`, the reset check and the checks' self-tests, synthesis through placement and scan stitching, `signoff --early` on the placed database, and the floorplan, chain and scan flush checks |
+| `make ci` | the landing test: lint, bench, coverage and mutants through `signoff`, the reset check and the checks' self-tests, synthesis through placement and scan stitching, `signoff --early` on the placed database, the floorplan, chain and scan flush checks, and the lockstep comparison of the scan-stitched netlist with the RTL and its own test |
 | `make bench`, `make coverage`, `make mutants` | the sign-off tool's bench, coverage and mutation checks |
 | `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left |
-| `make own-checks` | the project's own checks: floorplan and chains, scan flush, clock trunk report at SS and FF, SLVT share, utilization, four-state reset simulation on RTL and netlist |
+| `make own-checks` | the project's own checks: floorplan and chains, scan flush, clock trunk report at SS and FF, SLVT share, utilization, four-state reset simulation on RTL and netlist, and the lockstep comparison of the routed netlist with the RTL (`make rtl-lockstep`) with its own test (`make rtl-lockstep-selftest`) |
 | `make signoff` | every stage to GDS, the layout picture (`make layout-image`), then the own checks (log in `build/own_checks.log`) beside `signoff run signoff/hiiaka_vcs.toml -D flow=$(FLOW_BUILD) -j 12 $(SIGNOFF_ARGS)`; after a change that moves the recorded figures, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make model` | the three Murphi models (outside CI) |
 
@@ -149,4 +150,6 @@ The test command is `bash .ci/run`, which runs `make ci`. `build/` may be a
 link to a cache folder; every stage is rebuilt from the committed files.
 The sign-off command itself is not part of this repository; the project's
 own checks measure only what it does not (clock trunk, gated share, SLVT
-share, utilization, scan flush, four-state reset).
+share, utilization, scan flush, four-state reset). The lockstep comparison
+of netlist and RTL stands in for the command's RTL match while that
+check's verdict is open (see `signoff/pending`).
