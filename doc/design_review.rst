@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each fault below was shown with a failing
 case and the plan was changed. A second reading of the plan added the cases
 R1 to R6. The last column names the bench test (run and case label, printed
-by the bench when it runs) or the flow run that covers the fault. Rows marked
-"to come" are covered by work that is not yet in the repository.
+by the bench when it runs) or the flow run that covers the fault.
+
 
 .. list-table::
    :header-rows: 1

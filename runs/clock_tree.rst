@@ -126,3 +126,37 @@ its best figure.
 Not done: these trees were not routed, and the figures come from
 placement parasitics. The routed pass of c7705dd still has the first
 tree.
+
+The QM leaf-6 tree after routing
+--------------------------------
+
+On the routed database of the clean build of 10c28ef
+(``runs/make_signoff.rst``, Run 3), the latest port register at SS is
+``u_queue_manager.ingress_data[264]``. Its capture clock path, read with
+``report_checks -format full_clock_expanded`` at SS on that build's
+extracted parasitics (one corner loaded; the script was not committed):
+
+.. code-block:: text
+
+   Fanout   Cap   Slew  Delay   Time   Pin
+                  24.0    4.5 1421.8 ^ u_gate_qm.clock_gate_leaf6/CLK (ICGx5_ASAP7_75t_L)
+        1    0.6   9.6   22.0 1443.8 ^ u_gate_qm.clock_gate_leaf6/GCLK (ICGx5_ASAP7_75t_L)
+        1   21.9  80.2   40.6 1484.4 ^ qm_clock_leaf6_pad0/Y (BUFx4_ASAP7_75t_L)
+                 110.9   24.9 1509.4 ^ clkbuf_0_qm_clock_leaf6/A (BUFx16f_ASAP7_75t_L)
+        8   50.8  27.6   39.6 1549.0 ^ clkbuf_0_qm_clock_leaf6/Y (BUFx16f_ASAP7_75t_L)
+                 259.8   78.1 1627.1 ^ clkbuf_3_3__f_qm_clock_leaf6/A (BUFx16f_ASAP7_75t_L)
+       18   12.0  26.8   47.0 1674.1 ^ clkbuf_3_3__f_qm_clock_leaf6/Y (BUFx16f_ASAP7_75t_L)
+                  33.2    6.3 1680.5 ^ u_queue_manager.ingress_data[264]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+(times from the launch edge at 1,250 ps). From the gate's output to this
+flop the tree takes 237 ps, of which 103 ps is on two wires: 24.9 ps on the net
+from the tap's pad buffer, a BUFx4 that drives 21.9 fF, to the tree's
+root buffer, and 78.1 ps on the root buffer's net to one of its eight
+next-level buffers, which arrives with a 259.8 ps slew. A sibling on the
+same root net (``clkbuf_3_2__f``, under ``ingress_data[782]``) is reached
+in 1.7 ps. The tree builder ran with ``-distance_between_buffers 100``,
+and the flow inserts no buffer on long clock nets after it; the pad
+buffer is the smallest of the padding cells. Fixes to try at the clock
+tree stage, judged by the routed arrivals: a shorter buffer distance or
+``repair_clock_nets`` on the regional trees, and a pad cell sized to its
+load.
