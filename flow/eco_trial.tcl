@@ -1,8 +1,11 @@
 # Trial of a post-route repair on the routed database, outside the flow.
-# It repairs slew, setup and hold on extracted parasitics, routes the changed
-# nets globally, then removes every wire and routes the whole block again
-# from the guides (runs/eco_trial.rst). Inputs: ECO_INPUT (a route.odb) and
-# ECO_BUILD (an output folder).
+# It repairs slew, setup and hold on extracted parasitics, then removes every
+# wire and routes the whole block again, globally and in detail
+# (runs/eco_trial.rst). Inputs: ECO_INPUT (a route.odb) and
+# ECO_BUILD (an output folder). Run from the project's root with the flow's
+# variables, e.g.
+#   make --eval 'eco-trial: ; $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/eco_trial.tcl' \
+#     eco-trial ECO_INPUT=build/flow/route.odb ECO_BUILD=build/eco ROUTE_THREADS=8
 source flow/setup.tcl
 set out $::env(ECO_BUILD)
 file mkdir $out
@@ -32,7 +35,16 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-global_route -start_incremental
+# Nets that repair changes need parasitics of their own: with placement
+# estimates as the resizer's source and the extracted SPEF read over them,
+# the unchanged nets keep their extracted values (the first trial left the
+# changed nets without wire parasitics, EST-0027). Global-route estimates
+# stop here: the saved guides miss pins of the scan-enable nets (RSZ-0074).
+# With the global router in incremental mode, repair_timing stopped on
+# GRT-0703, so every net is routed globally again after repair instead.
+estimate_parasitics -placement
+read_spef $out/routed.spef
+summary "routed, estimates under the SPEF [now]"
 set controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $controls
 repair_design -slew_margin 20 -cap_margin 10
@@ -69,14 +81,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "touched nets [dict size $touched] [now]"
-global_route -end_incremental -allow_congestion -verbose
-puts "after end_incremental [now]"
+# ECO_KEEP_WIRES=1 removes only the touched nets' wires, so that the router
+# keeps every other net as routed; otherwise every wire goes.
+set keep [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
 set destroyed 0
 foreach net [$block getNets] {
+  if {$keep && ![dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
 }
 puts "wires destroyed $destroyed"
+# The global route of the flow's grt stage, with the same layer adjustments
+# and the most critical nets first.
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_VERTICAL)
+set_global_routing_layer_adjustment M4 $::env(GRT_ADJUST_M4)
+set_global_routing_layer_adjustment M5-M7 $::env(GRT_ADJUST_VERTICAL)
+estimate_parasitics -placement
+global_route -allow_congestion -congestion_iterations 50 \
+  -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -verbose
+puts "after global_route [now]"
+estimate_parasitics -global_routing
+summary "eco global route [now]"
 write_db $out/eco_grt.odb
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 30 -verbose 1

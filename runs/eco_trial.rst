@@ -64,3 +64,71 @@ memory for the routing of ``build/flow_j`` (``runs/make_signoff.rst``).
 The repaired guides are in ``build/eco_dev/eco_grt.odb`` (not committed).
 Whether the routed result keeps the gain is not known yet: that needs
 the route to finish and a new extraction.
+
+Second trial: the clean build
+-----------------------------
+
+``flow/eco_trial.tcl`` ran again on the routed database of the clean build
+of 10c28ef (``runs/make_signoff.rst``, Run 3; ``route.odb``, before fill),
+8 threads, run from the project's root as its header shows. Three
+changes in turn, each for the failure of the one before:
+
+1. Global-route estimates as the resizer's source, the extracted SPEF
+   read over them: ``estimate_parasitics -global_routing`` stopped with
+   RSZ-0074 ("found route to 11 pins, expected 13"), after more than 1,000
+   EST-0026 warnings that the saved guides miss pins of scan-chain and
+   scan-enable nets (``SI`` and ``SE`` pins).
+2. Placement estimates in their place, with the global router in
+   incremental mode: ``repair_timing`` stopped with GRT-0703 ("No segment
+   was found in the routing that connects to the pin position").
+3. Placement estimates, no incremental global routing: repair ran through.
+
+Repair on extracted parasitics, changed nets on placement estimates
+(the session's own timer, both corners loaded, so its figures are not
+sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup WNS / TNS (ps)
+     - FF hold WNS (ps)
+     - Slew misses
+   * - routed database, extracted
+     - -103.0 / -13,461.6
+     - -38.0
+     - 683
+   * - ``repair_design -slew_margin 20 -cap_margin 10`` (428 buffers, 18 resized)
+     - -74.5 / -8,998.5
+     - -38.0
+     - 32
+   * - ``repair_timing -setup`` (112 resized, 4 buffers, 1 removed)
+     - -19.3 / -19.3
+     - -38.0
+     - 26
+   * - ``repair_timing -hold -hold_margin 5`` (55 buffers)
+     - -19.3 / -19.3
+     - +5.1
+     - 26
+
+614 instances were new or resized, on 1,305 nets. So the misses that
+sign-off lists under slack and electrical are within reach of a small
+repair on the routed parasitics; the open question is routing it:
+
+- Every wire removed and the whole block routed globally again (with the
+  grt stage's layer adjustments and critical nets first): the global-route
+  estimate fell to -294.1 ps at SS. Routing every net again without the
+  grt stage's rounds of repair detours the critical ones, as on the
+  second pass (``runs/second_pass.rst``). Stopped before detailed routing.
+- Only the touched nets' wires removed (818 of them had wires), the block
+  routed globally again for guides, the router keeping every other wire:
+  the detailed router's iteration 0 reached 4,702,486 violations and
+  stopped with "checkConnectivity break, net clk_core" and a segmentation
+  fault, 23 minutes in.
+
+A working post-route stage therefore needs guides that match the routed
+netlist, so that the global router can route only the touched nets
+incrementally: the saved guides of ``route.odb`` do not (item 1). Not
+tried yet: writing the guides at the end of the grt stage and reading them
+back for the repair, or keeping the touched nets' wires and patching them
+with the detailed router alone.
