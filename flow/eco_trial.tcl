@@ -30,6 +30,16 @@ write_spef $out/routed.spef
 read_spef $out/routed.spef
 summary "routed [now]"
 
+# ECO_GUIDES names a guide file written from the grt stage's database
+# (write_guides). The routed database's own guides miss scan pins, but
+# those of the grt stage match the netlist, so with them the global router
+# can work incrementally: only the nets that repair touches get new guides.
+set incremental [expr {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) ne ""}]
+if {$incremental} {
+  read_guides $::env(ECO_GUIDES)
+  global_route -start_incremental
+}
+
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
@@ -97,9 +107,13 @@ set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_VERTICAL)
 set_global_routing_layer_adjustment M4 $::env(GRT_ADJUST_M4)
 set_global_routing_layer_adjustment M5-M7 $::env(GRT_ADJUST_VERTICAL)
-estimate_parasitics -placement
-global_route -allow_congestion -congestion_iterations 50 \
-  -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -verbose
+if {$incremental} {
+  global_route -end_incremental -allow_congestion -verbose
+} else {
+  estimate_parasitics -placement
+  global_route -allow_congestion -congestion_iterations 50 \
+    -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -verbose
+}
 puts "after global_route [now]"
 estimate_parasitics -global_routing
 summary "eco global route [now]"

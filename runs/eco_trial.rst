@@ -126,9 +126,24 @@ repair on the routed parasitics; the open question is routing it:
   stopped with "checkConnectivity break, net clk_core" and a segmentation
   fault, 23 minutes in.
 
-A working post-route stage therefore needs guides that match the routed
-netlist, so that the global router can route only the touched nets
-incrementally: the saved guides of ``route.odb`` do not (item 1). Not
-tried yet: writing the guides at the end of the grt stage and reading them
-back for the repair, or keeping the touched nets' wires and patching them
-with the detailed router alone.
+The guides are the grt stage's: read back from ``grt.odb``, the same
+incremental start and ``estimate_parasitics -global_routing`` gave no
+EST-0026 warning, while ``route.odb``'s gave over 1,000; ``route.tcl``
+changes no cell or net, so the detailed router rewrote the saved guides.
+A third variant therefore wrote the guides of ``grt.odb``
+(``write_guides``), read them into the routed database (``read_guides``,
+``ECO_GUIDES``), and kept the global router incremental from before repair
+to after it (``global_route -start_incremental`` ... ``-end_incremental``),
+with the untouched wires kept:
+
+- repair ran through with the router tracking it (no GRT-0703), to the
+  same figures as above, and the incremental global route took 3 minutes;
+- the detailed router's iteration 0 again climbed to 2,924,003 violations
+  at 60%, as with the full global route, and was stopped.
+
+So the guides were not the cause of the explosion: the detailed router,
+given a routed block with 818 nets' wires removed, does not patch them in
+place here. A post-route stage is still missing; what remains to try is
+a route from the guides after repair that keeps the critical nets' global
+routes (the grt stage's guides for untouched nets, with every wire
+removed), and the route stage's own ``-save_guide_updates`` setting.

@@ -89,8 +89,10 @@ Known weaknesses:
   write-enable tree into the ingress registers, and in the flit packer's
   accumulator (-74.5 ps). Repair at global route reached -62.3 ps and
   detailed routing lost the rest; the flow has no repair after detailed
-  routing yet. A trial of one (`runs/eco_trial.rst`) gained on its own
-  estimate but has not been routed to the end.
+  routing yet. A trial on the clean build (`runs/eco_trial.rst`) reached
+  -19.3 ps at SS, +5.1 ps hold at FF and 26 slew misses on the routed
+  parasitics with 614 new or resized cells, but no way of routing that
+  repair back has worked yet.
 - 683 pins exceed the 320 ps slew limit at SS after routing, and one pin
   its capacitance limit, where routed nets are longer than repair's
   estimate.
