@@ -33,11 +33,12 @@ out; TLPs mostly by the interface's rules (type bits, a length that agrees
 with the beats, the second beat right after the first, 80% to a queue
 whose ready bit is 1), with some function numbers above 3, broken lengths,
 flipped ``last`` bits and withdrawn beats; completions from the link with
-mostly low tags and a successful status; random ``lnk_flit_ready`` and
+mostly low tags and a successful status; random ``lnk_flit_ready`` with
+link stalls of 16 to 127 cycles now and then, and random
 ``fab_rxc_ready``; APB reads and writes to every mapped register and to
-unmapped words. On the RTL, seeds 1 to 4 took 896 to 1,023 beats, sent
-394 to 464 flits, took 336 to 380 completions from the link and passed
-194 to 225 to the fabric in 3,000 cycles each (a probe of the RTL run, not
+unmapped words. On the RTL, seeds 1 to 4 took 906 to 1,037 beats, sent
+242 to 298 flits, took 344 to 392 completions from the link and passed
+203 to 229 to the fabric in 3,000 cycles each (a probe of the RTL run, not
 committed).
 
 Runs
@@ -49,15 +50,15 @@ the bench as committed with this page:
 .. code-block:: text
 
    $ scripts/rtl_lockstep.sh build/flow/final.odb
-   lockstep: seed 1: 3000 cycles, from cycle 8, 38896 fields, 0 differ (87032 digits unknown in the RTL)
-   lockstep: seed 2: 3000 cycles, from cycle 8, 38896 fields, 0 differ (85732 digits unknown in the RTL)
-   lockstep: seed 3: 3000 cycles, from cycle 8, 38896 fields, 0 differ (81212 digits unknown in the RTL)
-   lockstep: seed 4: 3000 cycles, from cycle 8, 38896 fields, 0 differ (80896 digits unknown in the RTL)
+   lockstep: seed 1: 3000 cycles, from cycle 8, 38896 fields, 0 differ (80084 digits unknown in the RTL)
+   lockstep: seed 2: 3000 cycles, from cycle 8, 38896 fields, 0 differ (79936 digits unknown in the RTL)
+   lockstep: seed 3: 3000 cycles, from cycle 8, 38896 fields, 0 differ (79572 digits unknown in the RTL)
+   lockstep: seed 4: 3000 cycles, from cycle 8, 38896 fields, 0 differ (81408 digits unknown in the RTL)
    lockstep: 4 of 4 seeds passed
 
 The same four seeds on that build's ``scan.odb`` (placed and scan-stitched,
 before the clock tree) gave the same lines, 4 of 4 passed. Each seed
-compares 864,688 digits, of which 9.4 to 10.1% are unknown in the RTL and
+compares 864,688 digits, of which 9.2 to 9.4% are unknown in the RTL and
 so not judged: mostly flit and completion data before anything was
 written there.
 
@@ -89,8 +90,8 @@ To see how far the random stimulus reaches, single gates of the routed
 netlist were changed (``LOCKSTEP_MUTATE=INSTANCE:CELL``, an AND2x2 made an
 OR2x2) and the check run on seeds 1 and 2. The first draw of six was used
 while the stimulus was shaped (credits, legal TLPs, ready-aware queue
-choice); the second draw of eight came after the stimulus was final. With
-the final stimulus:
+choice, link stalls); the second draw of eight came before the link
+stalls were added and after everything else. With the final stimulus:
 
 .. list-table::
    :header-rows: 1
@@ -102,15 +103,15 @@ the final stimulus:
    * - 1
      - ``_119907_``
      - ``u_flit_packer.chunk_data[39]``
-     - caught, 403 and 394 fields differ
+     - caught, 1,556 and 1,522 fields differ
    * - 1
      - ``_130656_``
      - flit packer accumulator bits
-     - caught, 138 and 160
+     - caught, 763 and 763
    * - 1
      - ``_174462_``
      - scheduler ``exact_a``/``exact_b`` of queues 6, 10, 14
-     - caught, 4,365 and 7,468
+     - caught, 401 and 9,695
    * - 1
      - ``_131933_``
      - flit packer accumulator bits
@@ -126,11 +127,11 @@ the final stimulus:
    * - 2
      - ``_120763_``
      - aligner ``header_store[30]``, ``header_payload[6]``
-     - caught, 10,197 and 13,439
+     - caught, 12,301 and 13,146
    * - 2
      - ``_132047_``
      - flit packer accumulator bits
-     - caught, 214 and 145
+     - caught, 571 and 294
    * - 2
      - ``_098223_``
      - flit packer ``slot_granule_read``, ``granule_pending_entry``
@@ -156,8 +157,8 @@ the final stimulus:
      - scheduler ``channel[1].data_count[8:13]``
      - survived
 
-Five of fourteen were caught, two of the eight drawn after the stimulus
-was final. For the survivors the netlist's traces equal the unchanged
+Five of fourteen were caught, two of the second eight. The link stalls,
+added last, changed no verdict. For the survivors the netlist's traces equal the unchanged
 netlist's digit for digit, so no difference was hidden by an unknown in
 the RTL: the stimulus did not excite them, or they change nothing that an
 output shows; which of the two has not been decided for any of them. So

@@ -196,6 +196,7 @@ module rtl_lockstep_tb;
     integer packet_open    = 0;
     reg     offered_ready  = 1'b0;
     integer offered_cycles = 0;
+    integer link_stall     = 0;
     reg     with_payload;
     integer index;
     reg     [3:0] queue;
@@ -306,7 +307,13 @@ module rtl_lockstep_tb;
                 lnk_rxc_header[47:45] = 3'd0;
         end
         fab_rxc_ready = chance(75);
-        lnk_flit_ready = chance(80);
+        // The link stalls now and then for 16 to 127 cycles, so that the
+        // packer's accumulator and the queues fill up.
+        if (link_stall > 0)
+            link_stall = link_stall - 1;
+        else if (chance(1))
+            link_stall = 16 + (core_draw(0) & 111);
+        lnk_flit_ready = link_stall == 0 && chance(80);
 
         if (cycle >= cycles) begin
             $fclose(trace);
