@@ -25,9 +25,17 @@ proc summary {tag} {
   }
   puts "$tag slew violations: [sta::max_slew_violation_count] cap: [sta::max_capacitance_violation_count]"
 }
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/routed.spef
-read_spef $out/routed.spef
+# ECO_SPEF names the routed database's SPEF from the final stage. Extraction
+# in this session drops the router's patches from the wires that are kept
+# (see flow/final.tcl), so with kept wires the SPEF is read instead.
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set routed_spef $::env(ECO_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set routed_spef $out/routed.spef
+  write_spef $routed_spef
+}
+read_spef $routed_spef
 summary "routed [now]"
 
 # ECO_GUIDES names a guide file written from the grt stage's database
@@ -53,7 +61,7 @@ foreach inst [$block getInsts] {
 # With the global router in incremental mode, repair_timing stopped on
 # GRT-0703, so every net is routed globally again after repair instead.
 estimate_parasitics -placement
-read_spef $out/routed.spef
+read_spef $routed_spef
 summary "routed, estimates under the SPEF [now]"
 set controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $controls
@@ -79,16 +87,55 @@ foreach inst [$block getInsts] {
 puts "new or resized instances: $new"
 detailed_placement
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED; continue }
   if {[$inst isFixed]} continue
   if {![info exists before($name)] || $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $name
     foreach it [$inst getITerms] {
       set net [$it getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
     }
   }
+}
+# ECO_HALO_UM: the nets of every cell within this distance of a new or moved
+# cell count as touched too, since the router may find their pins blocked
+# (DRT-1231) once the new cells and wires stand beside them.
+if {[info exists ::env(ECO_HALO_UM)] && $::env(ECO_HALO_UM) > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(ECO_HALO_UM) * $dbu)}]
+  set bin [expr {5 * $dbu}]
+  array set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $halo) / $bin}]} {$bx <= ([$box xMax] + $halo) / $bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $halo) / $bin}]} {$by <= ([$box yMax] + $halo) / $bin} {incr by} {
+        lappend bins($bx,$by) $inst
+      }
+    }
+  }
+  set near 0
+  foreach name $changed {
+    set box [[$block findInst $name] getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    if {![info exists bins($bx,$by)]} continue
+    foreach other $bins($bx,$by) {
+      set obox [$other getBBox]
+      if {[$obox xMax] + $halo < [$box xMin] || [$obox xMin] - $halo > [$box xMax]} continue
+      if {[$obox yMax] + $halo < [$box yMin] || [$obox yMin] - $halo > [$box yMax]} continue
+      foreach it [$other getITerms] {
+        set net [$it getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr near
+        }
+      }
+    }
+  }
+  puts "nets beside new or moved cells: $near"
 }
 puts "touched nets [dict size $touched] [now]"
 # ECO_KEEP_WIRES=1 removes only the touched nets' wires, so that the router
@@ -119,7 +166,28 @@ estimate_parasitics -global_routing
 summary "eco global route [now]"
 write_db $out/eco_grt.odb
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 30 -verbose 1
+# On DRT-1231 (a kept net's pin without access), that net's wire goes too
+# and the route starts again, up to five times.
+# ECO_LOG names this session's log, where the router prints the pin.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 30 -verbose 1} message]} break
+  if {$attempt >= 5 || ![info exists ::env(ECO_LOG)]} { error $message }
+  set log [open $::env(ECO_LOG)]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} { error $message }
+  set pin [lindex $pins end]
+  puts "attempt $attempt: $pin has no access point, its net is routed again"
+  set sep [string last / $pin]
+  set name [string range $pin 0 [expr {$sep - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  if {$inst eq "NULL"} { error "no instance for $pin" }
+  set net [[$inst findITerm [string range $pin [expr {$sep + 1}] end]] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 puts "after detailed_route [now]"
 write_db $out/eco.odb
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -141,9 +141,23 @@ with the untouched wires kept:
 - the detailed router's iteration 0 again climbed to 2,924,003 violations
   at 60%, as with the full global route, and was stopped.
 
-So the guides were not the cause of the explosion: the detailed router,
-given a routed block with 818 nets' wires removed, does not patch them in
-place here. A post-route stage is still missing; what remains to try is
-a route from the guides after repair that keeps the critical nets' global
-routes (the grt stage's guides for untouched nets, with every wire
-removed), and the route stage's own ``-save_guide_updates`` setting.
+So the guides were not the cause of the explosion.
+
+A fourth variant kept the grt stage's guides and the incremental global
+route but removed every wire, so that the detailed router routed the
+whole block from guides that differ from the grt stage's only on the
+1,305 touched nets (12 threads). It converged like a first route (9,911
+violations after iteration 1) and stopped at 2 after 41 minutes. On a new
+extraction:
+
+.. code-block:: text
+
+   eco routed 00:26:20 slow setup   -173.8 tns   -15254.3 hold     27.6 tns       0.0
+   eco routed 00:26:20 fast setup    141.1 tns        0.0 hold      4.0 tns       0.0
+   eco routed 00:26:20 slew violations: 390 cap: 0
+
+Hold at FF stayed repaired (+4.0 ps), but setup at SS fell from the
+repair's -19.3 ps to -173.8 ps, 70 ps below the original route, and 390
+slew misses came back: with the same global routes, a new detailed route
+of every net lengthens enough critical ones to undo the repair. A repair
+after routing therefore has to keep the untouched nets' wires.
