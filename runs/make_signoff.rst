@@ -659,7 +659,10 @@ the same inputs each time. The command treats a ``tool:`` row under which
 nothing fails as a note, not as a stale row, so the two rows stay on the
 list: nothing shows that the cause of Run 4's result is gone. The
 project's lockstep comparison of the routed netlist with the RTL
-(``runs/rtl_lockstep.rst``) stands in for the check meanwhile.
+(``runs/rtl_lockstep.rst``) stands in for the check meanwhile. After
+Run 5 the two rows' reasons were rewritten to give the four runs' record
+and name that check (ddeca86); their keys are unchanged, and no other
+file that the command reads has changed since 3eebdb6.
 
 This meets the goal of this page: ``make signoff`` rebuilt every stage
 from a clean checkout (Run 3), and a whole sign-off run in both modes on
