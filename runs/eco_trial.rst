@@ -161,3 +161,45 @@ repair's -19.3 ps to -173.8 ps, 70 ps below the original route, and 390
 slew misses came back: with the same global routes, a new detailed route
 of every net lengthens enough critical ones to undo the repair. A repair
 after routing therefore has to keep the untouched nets' wires.
+
+Keeping the untouched wires
+---------------------------
+
+In the trials above that kept wires, the session had extracted the routed
+database before repair, and extraction drops the router's patches (as
+``flow/final.tcl`` notes), so every kept wire lost its patches. A fifth
+variant read the final stage's SPEF of the same build instead
+(``ECO_SPEF``; the nets are the same, none was renamed), with the grt
+stage's guides and the untouched wires kept. Repair gave the same
+figures. The detailed router's iteration 0 now stood at 0 violations at
+20%, where the earlier ones had 1.8 million at 30%, and stopped with
+DRT-1231 on a kept net: ``u_flit_packer.u_aligner.granule_store[1431]``'s
+``SE`` pin had no access point.
+
+A sixth variant removed the wires of every net within 2 um of a new or
+moved cell as well (``ECO_HALO_UM``; 30,991 nets more, a quarter of the
+block, since 2 um spans about seven rows each way), and on DRT-1231
+removed that net's wire and ran the router again (two more ``SE`` pins,
+``granule_store[1431]`` and ``header_store[165]``). The third attempt
+ran all 30 iterations: 60,810 violations after iteration 0, 4,947 after
+5, and 4,934 from iteration 6 to 30. On a new extraction, SS setup was
+-142.2 ps (TNS -7.59 ns, against -13.46 ns before repair), FF hold +3.7
+ps and 331 slew misses. The violations that stayed put suggest that the
+router does not rip up wires it was given, so new routes that clash with
+them stay; the markers were not read one by one.
+
+A seventh variant removed only the touched nets' wires (818), with the
+same retry on DRT-1231. Attempt 1 stopped in iteration 0 on the same
+``granule_store[1431]`` ``SE`` pin; attempt 2 reached 869 violations
+after iteration 1 and stopped on a macro pin,
+``u_payload_half_1.high_half/wd_in[42]``; attempt 3 had 23,105
+violations after iteration 0 when it was stopped by hand, 35 minutes in,
+to end the session. No routed result.
+
+What these trials settle: the repair itself is small and reaches -19.3 ps
+at SS on routed parasitics; a full re-route loses it; a patch route needs
+the session to keep the router's patches (no extraction before it) and
+pins that stay accessible. Still open: why kept wires' violations stay,
+and whether the detailed router's own ``-save_guide_updates`` or a
+smaller halo gives a clean patch.
+

@@ -341,3 +341,30 @@ standard-cell area in um2 without macros.
      - 
      - 
      - 
+   * - post-route repair trial (eco_trial.rst), repair on routed parasitics before any re-route, flow timer
+     - 05b015e
+     - repair after route
+     - -19.3
+     - -19
+     - +29.3 (SS), +5.1 (FF)
+     - 
+     - 
+     - 
+   * - same trial, every net routed again in detail on the grt stage's guides
+     - 05b015e
+     - repair after route
+     - -173.8
+     - -15,254
+     - +27.6 (SS), +4.0 (FF)
+     - 
+     - 2
+     - 
+   * - same trial, wires kept but beside new cells (2 um), third attempt
+     - 05b015e
+     - repair after route
+     - -142.2
+     - -7,592
+     - +28.1 (SS), +3.7 (FF)
+     - 
+     - 4,934
+     - 

@@ -92,7 +92,9 @@ Known weaknesses:
   routing yet. A trial on the clean build (`runs/eco_trial.rst`) reached
   -19.3 ps at SS, +5.1 ps hold at FF and 26 slew misses on the routed
   parasitics with 614 new or resized cells, but no way of routing that
-  repair back has worked yet.
+  repair back has worked yet: a full re-route came to -173.8 ps, and
+  patch routes on the kept wires stopped on pins without access
+  (DRT-1231) or left 4,934 markers.
 - 683 pins exceed the 320 ps slew limit at SS after routing, and one pin
   its capacitance limit, where routed nets are longer than repair's
   estimate.
