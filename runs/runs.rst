@@ -351,7 +351,7 @@ standard-cell area in um2 without macros.
      - 
      - 
    * - same trial, every net routed again in detail on the grt stage's guides
-     - 05b015e
+     - ddba789
      - repair after route
      - -173.8
      - -15,254
