@@ -129,7 +129,7 @@ module rtl_lockstep_tb;
         .apb_pslverr            (apb_pslverr)
     );
 
-    // RANDOM HELPERS
+    // RANDOM DRAWS
     // One generator for the core side and one for APB, so that the two
     // clocks' interleaving cannot reorder the draws.
     integer core_state;
