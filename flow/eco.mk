@@ -11,9 +11,10 @@ ECO_ROUNDS          ?= 6
 # Share of standard cells that may be SLVT after the swaps.
 ECO_SLVT_SHARE_MAX  ?= 0.30
 # Most resized and most inserted cells, since each one's nets are routed
-# again on the routed block.
+# again on the routed block. On Run 8's routed database 17 functional and
+# 39 shift-mode endpoints were under the hold margin.
 ECO_SIZE_LIMIT      ?= 200
-ECO_INSERT_LIMIT    ?= 40
+ECO_INSERT_LIMIT    ?= 80
 # Detailed route attempts, each after a DRT-1231 stop, and pins whose nets
 # are routed again from the start because they stopped an earlier run
 # (instance/pin, as the router names them, with each $ written $$).
@@ -27,11 +28,14 @@ export ECO_ROUNDS ECO_SLVT_SHARE_MAX ECO_SIZE_LIMIT ECO_INSERT_LIMIT ECO_ROUTE_A
 
 eco: $(FLOW_BUILD)/eco.odb
 
-# The first session writes eco.odb. The check sessions after it time the
-# result in functional and shift mode and print the table of both.
+# A first session lists the shift-mode endpoints short of hold on the
+# routed database. The main session writes eco.odb. The check sessions
+# after it time the result in functional and shift mode and print the
+# table of both.
 # The grt stage writes its guides beside its database, grt.guides. They
 # match the netlist, unlike those the detailed router leaves in route.odb.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+	$(call logged,eco_shift_list,ECO_CHECK=shift_list $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco,$(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call logged,eco_func_after,ECO_CHECK=func_after $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco_shift_before,ECO_CHECK=shift_before $(OPENROAD_RUN) flow/eco.tcl)

@@ -21,6 +21,60 @@ proc is_register {cell_name} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG)} $cell_name]
 }
 
+# SHIFT MODE THROUGH THE GATES
+# The shift constraints hold scan_en at 1, and it reaches every region
+# gate's test enable. The timer passes no rising edge through an ICG whose
+# SE is held at 1, so it leaves every register behind a region gate
+# without a clock in shift mode, where the sign-off command clocks them
+# through the gate: on Run 8's routed database a session with the shift
+# constraints alone found no path from any input port, and the sign-off
+# command found scan_in[3] to a scheduler register's SI 2.5 ps short of
+# hold (runs/closure.rst, Run 9). Here the shift constraints are read with
+# that one constant moved from the port to the scan flops' own SE pins, so
+# the chains still shift and the gates, left free, pass the clock. It is
+# moved while the constraints are read, since the port budgets' reference
+# register is chosen there from the clock arrivals of every register. The
+# timer then sees every path that shift mode has, and those from scan_en's
+# other loads as well.
+proc read_shift_sdc_through_gates {} {
+  set ::eco_se_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *]] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+      lappend ::eco_se_pins $pin
+    }
+  }
+  if {![llength $::eco_se_pins]} {
+    error "no scan flop SE pins found"
+  }
+  # The constraints are read inside the timer's namespace, and the global
+  # command is an alias of the timer's, so both names are wrapped.
+  set ::eco_scan_en_moved 0
+  rename ::sta::set_case_analysis ::sta::eco_set_case_analysis
+  rename ::set_case_analysis ::eco_set_case_analysis_alias
+  proc ::eco_case_analysis {value objects} {
+    if {$value eq "1" && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+      ::sta::eco_set_case_analysis 1 $::eco_se_pins
+      incr ::eco_scan_en_moved
+      return
+    }
+    ::sta::eco_set_case_analysis $value $objects
+  }
+  interp alias {} ::sta::set_case_analysis {} ::eco_case_analysis
+  interp alias {} ::set_case_analysis {} ::eco_case_analysis
+  set failed [catch {read_stage_sdc $::env(SHIFT_SDC)} message]
+  interp alias {} ::sta::set_case_analysis {}
+  interp alias {} ::set_case_analysis {}
+  rename ::sta::eco_set_case_analysis ::sta::set_case_analysis
+  rename ::eco_set_case_analysis_alias ::set_case_analysis
+  if {$failed} {
+    error $message
+  }
+  if {$::eco_scan_en_moved != 1} {
+    error "the shift constraints held scan_en at 1 $::eco_scan_en_moved times, not once"
+  }
+  puts "shift mode: scan_en held at 1 on [llength $::eco_se_pins] scan flop SE pins instead of the port"
+}
+
 # Slack figures are summed from the paths rather than read from
 # sta::worst_slack, which after replace_cell to a cell of another size
 # went on reporting -457.1 ps at SS where the paths had -1.7 ps.
@@ -80,13 +134,47 @@ proc save_figures {tag figures} {
 # functional mode, and a fresh session also clears what the edits left in
 # the timer. ECO_CHECK is func_after, shift_before or shift_after, and each
 # reads the extraction of the main session.
+# The extraction is read ahead of the constraints, as the sign-off command
+# reads them: the port budgets' reference register is the one nearest the
+# mean clock arrival when the constraints are read.
+#
+# ECO_CHECK=shift_list comes before the main session: it extracts the
+# routed database, times it in shift mode and writes the endpoints short of
+# the hold margin to reports/eco.shift_hold.txt, where the main session,
+# which holds the functional constraints, takes them for delay cells.
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "shift_list"} {
+  read_db $build/route.odb
+  set ::clock_tree_built 1
+  set_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/eco.route.spef
+  read_spef $build/eco.route.spef
+  read_shift_sdc_through_gates
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS)]
+  set file [open $reports/eco.shift_hold.txt w]
+  puts $file "# shift-mode endpoints under the $::env(ECO_HOLD_MARGIN_PS) ps hold margin at FF: pin, slack (ps)"
+  foreach path_end $ends {
+    puts $file [list [get_full_name [$path_end pin]] [format %.1f [expr {1e12 * [$path_end slack]}]]]
+  }
+  close $file
+  puts "shift-mode endpoints under the hold margin: [llength $ends]"
+  tee -file $reports/eco.route.shift.timing.txt -quiet { report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 }
+  exit
+}
+
 if {[info exists ::env(ECO_CHECK)]} {
   lassign [split $::env(ECO_CHECK) _] mode tag
   read_db $build/[dict get {before route after eco} $tag].odb
   set ::clock_tree_built 1
-  read_stage_sdc $::env([dict get {func FUNC_SDC shift SHIFT_SDC} $mode])
   set_parasitics
   read_spef $build/eco.$tag.spef
+  if {$mode eq "shift"} {
+    read_shift_sdc_through_gates
+  } else {
+    read_stage_sdc $::env(FUNC_SDC)
+  }
   set figures [class_figures $mode]
   show_figures "$mode $tag" $figures
   save_figures ${mode}_$tag $figures
@@ -500,6 +588,55 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "inserted: $inserted cells"
 
+# Shift-mode endpoints short of hold, from the shift_list session: each
+# gets one delay cell in front of it, unless functional setup through the
+# pin is under the guard. The shift_after session times the result.
+if {![file exists $reports/eco.shift_hold.txt]} {
+  error "no shift-mode hold list $reports/eco.shift_hold.txt: the shift_list session has not run"
+}
+set file [open $reports/eco.shift_hold.txt]
+set shift_pins {}
+foreach line [split [read $file] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 2} {
+    error "unreadable line in $reports/eco.shift_hold.txt: $line"
+  }
+  lappend shift_pins [lindex $line 0]
+}
+close $file
+set shift_inserted 0
+foreach pin_name $shift_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    error "shift-mode hold endpoint $pin_name not found"
+  }
+  if {[$pin is_top_level_port]} {
+    puts "shift-mode hold endpoint $pin_name is a port: left"
+    continue
+  }
+  # A functional delay cell in front of the pin already serves the path
+  # that both modes share (the tracker write data on Run 8's database).
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1 && [string match eco_hold_* [get_full_name [$driver instance]]]} {
+    puts "shift-mode hold endpoint $pin_name: behind functional delay cell [get_full_name [$driver instance]], left"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup ne "" && $setup < $setup_guard} {
+    puts "shift-mode hold endpoint $pin_name: functional setup [format %.1f $setup] ps under the guard, left"
+    continue
+  }
+  if {$inserted + $shift_inserted >= $::env(ECO_INSERT_LIMIT)} {
+    puts "shift-mode hold endpoint $pin_name: insertion limit reached, left"
+    continue
+  }
+  incr shift_inserted
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+    -buffer_name eco_shift_hold_$shift_inserted -net_name eco_shift_hold_net_$shift_inserted
+}
+puts "shift-mode hold: [llength $shift_pins] endpoints listed, $shift_inserted delay cells inserted"
+show_figures "after shift-mode delay cells" [class_figures func]
+
 # PLACEMENT
 # Only new and resized instances may move: every other one is LOCKED while
 # the placer legalizes, and PLACED again after.
@@ -604,6 +741,25 @@ foreach pin $::env(ECO_REROUTE_PINS) {
 }
 reroute_inaccessible $known
 
+# A second router session holds the wires that the first one left on nets
+# with a non-default rule to that rule everywhere, pin access included: on
+# Run 8's routed database the trunk rule's double spacing gave 684 M2
+# spacing markers against the rails in its first iteration, where the
+# first session had ended with none, and 14 with the rule taken off the
+# nets (runs/closure.rst, Run 9). The rule is taken off for this route, so
+# that new wires and the kept ones are held to the technology's spacing as
+# the sign-off routing check holds them, and put back after it. The trunk's
+# wires keep the double spacing they were routed with.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend ruled_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "non-default rule taken off [expr {[llength $ruled_nets] / 2}] nets for the route"
+
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 1} {1} {incr attempt} {
   puts "detailed route, attempt $attempt [now]"
@@ -618,6 +774,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![reroute_inaccessible $text]} {
     error "detailed route, attempt $attempt: $message"
   }
+}
+foreach {net rule} $ruled_nets {
+  $net setNonDefaultRule $rule
 }
 if {![design_is_routed]} {
   write_db $build/eco.failed.odb

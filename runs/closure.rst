@@ -993,3 +993,82 @@ The clocks check (port skew, clock slew) had not ended after 57 minutes
 session between runs; its two rows stay on the list with Run 5a's
 figures, unmeasured on this build. The RTL match, DRC, LVS and the other
 checks were not part of this run.
+
+Run 9: the ECO stage's route and shift-mode timing
+--------------------------------------------------
+
+Two causes found on Run 8's routed database (``build/flow_r8b``), each
+tested on a copy of it (``build/flow_r9d``: ``route.odb`` and
+``grt.guides`` of ``flow_r8b``, the working tree's ``flow/eco.tcl``, 7
+threads, then the final stage and ``signoff run --only
+routing,slack,electrical``).
+
+**The ECO route's markers.** A second detailed-route session holds the
+wires that the first session left on nets with a non-default rule to that
+rule everywhere, pin access included. The 159 non-leaf clock nets carry
+the trunk rule (``trunk_1w2s``, double spacing on M2 to M7), and their M2
+pin-access wires stand at the technology's spacing from the rails:
+
+.. code-block:: text
+
+   second session on route.odb, first iteration        markers
+   rule on the clock nets (Run 8's ECO stage)             711  (684 M2 spacing)
+   rule taken off the 159 nets (diagnostic session)        14
+
+The ECO stage now takes the rule off those nets for its route and puts it
+back after, so that kept and new wires are held to the technology's
+spacing, as the sign-off routing check holds them. With that the stage's
+route on ``flow_r9d`` stopped once on DRT-1231 (the same scan-enable pin
+as in Run 8), routed again with that net's wire removed, and ended with
+13 markers that no later iteration took up (shorts and end-of-line
+markers on two ECO nets and four other nets), where Run 8's ECO route had
+185. The sign-off command's routing check on that database passed (6 of
+6, 1,938 s): its checker runs afresh and leaves out markers at its tiles'
+edges, and found no open or short.
+
+ECO summary on ``flow_r9d`` (``reports/eco.summary.txt``): SS setup +5.5
+to +5.4 ps, FF functional hold -3.9 ps on 3 endpoints to +5.2 ps, slew
+misses 2 to 0, with 1 flavour swap and 17 hold delay cells. The sign-off
+command on its final database (``--only routing,slack,electrical``): setup
++5.378 ps at SS, functional hold met at every corner, no slew or
+capacitance miss, and one shift-mode miss at FF: ``scan_in[3]`` to
+``u_scheduler.entry[52].ordered.mask[2]/SI``, -2.5 ps.
+
+**Shift mode seen without the region gates.** The ECO stage's shift-mode
+figures (+5.6 ps before and after) did not show that miss. A session with
+the shift constraints and the routed extraction found no path at all from
+``scan_in[3]``, and timed its endpoint as unclocked: the shift
+constraints hold ``scan_en`` at 1, which reaches every region gate's test
+enable, and the timer passes no rising edge through an ICG whose SE is
+held at 1. Every register behind a region gate was left without a clock
+in the project's shift-mode sessions, while the sign-off command clocks
+them through the gate. The port budgets' reference register, chosen from
+the registers' clock arrivals while the constraints are read, moved with
+it: 307.2 ps at FF (an ungated register) against the sign-off command's
+324.4 ps.
+
+The ECO stage's shift-mode sessions now read the shift constraints with
+that one constant moved from the port to the 15,982 scan flops' SE pins,
+so the gates, left free, pass the clock, and read the extraction before
+the constraints. On ``flow_r9d``'s ECO database the same path then timed
+-2.0 ps (sign-off: -2.5 ps), the only endpoint under 0, with 39 under the
+5 ps margin. A new first session of the stage lists those endpoints on
+the routed database, and the main session, which holds the functional
+constraints, puts a delay cell in front of each where functional setup
+through it has 50 ps or more; the insertion limit is 80 cells.
+
+The shift-hold and grt-shift stages before routing read the shift
+constraints the same way as before, so their repair sees only the
+ungated registers; the same change there is left for a run that rebuilds
+from those stages.
+
+**The list for the clean run.** ``signoff/pending`` is empty for the
+clean ``make signoff`` that follows (Run 10). On ``flow_r9d`` nothing
+failed under the slew and functional-hold rows, and the ECO stage's new
+shift-mode list covers the one shift-mode miss. The two clocks rows held
+Run 5a's figures from another placement; on Run 8's layout the trunk
+report passes (325.9 ps insertion, 64.4 ps skew at SS) and the clocks
+check was never measured, so the clean run decides them. The two RTL-match
+rows are tried again, as their ``tool:`` reason asks: the clean run's RTL
+match decides them, and they return with both runs' figures if it fails
+again.
