@@ -103,6 +103,21 @@ two trees are timed for hold on ``scan_clk`` as well. The SRAM wrappers
 hold chip enable and write enable low whenever ``scan_mode`` is 1, so no
 scan mode reads or writes a macro.
 
+The shift SDC holds ``scan_en`` at 1 on the port, and ``scan_en`` reaches
+the test enable of every region clock gate (ICG). OpenSTA, as installed
+here (OpenROAD 26Q2), passes no rising edge through an ICG whose SE pin is
+held at 1, so a parent that reads the shift SDC as it stands times every
+register behind a region gate (about 90% of them) as unclocked in shift
+mode: their scan-in hops and the fabric inputs into the ingress
+registers go untimed, and the port budgets' reference register is chosen
+among the ungated registers alone. The block's own
+shift-mode sessions read the shift SDC with that one constant moved from
+the port to the scan flops' SE pins (``flow/shift_sdc.tcl``): the chains
+still shift, the gates pass the clock, and the timer then sees the paths
+that the block's sign-off times. A parent timing shift mode flat with
+OpenSTA needs the same, or its shift-mode hold figures leave those
+registers out.
+
 The block has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. They
 are stitched by location after placement, with the APB flops in a chain of
 their own. Where a chain passes from one clock tree to another, a lockup

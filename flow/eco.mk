@@ -34,7 +34,7 @@ eco: $(FLOW_BUILD)/eco.odb
 # table of both.
 # The grt stage writes its guides beside its database, grt.guides. They
 # match the netlist, unlike those the detailed router leaves in route.odb.
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call logged,eco_shift_list,ECO_CHECK=shift_list $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco,$(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call logged,eco_func_after,ECO_CHECK=func_after $(OPENROAD_RUN) flow/eco.tcl)

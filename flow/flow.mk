@@ -162,10 +162,10 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/place.odb flow/scan.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/scan.odb flow/cts.tcl $(FLOW_SETUP) $(FUNC_SDC)
 	$(call logged,cts,$(OPENROAD_RUN) flow/cts.tcl)
 
-$(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/cts.odb flow/shift_hold.tcl $(FLOW_SETUP) $(SHIFT_SDC)
+$(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/cts.odb flow/shift_hold.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(SHIFT_SDC)
 	$(call logged,shift_hold,$(OPENROAD_RUN) flow/shift_hold.tcl)
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb flow/grt.tcl flow/grt_shift.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb flow/grt.tcl flow/grt_shift.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call logged,grt,$(OPENROAD_RUN) flow/grt.tcl)
 	$(call logged,grt_shift,$(OPENROAD_RUN) flow/grt_shift.tcl)
 

@@ -7,10 +7,10 @@
 # guides alone the estimate put no wire on any net, and up to Run 6 this
 # repair worked against pin loads alone (runs/closure.rst, Run 7).
 source flow/setup.tcl
+source flow/shift_sdc.tcl
 
 read_db $build/grt_func.odb
 set ::clock_tree_built 1
-read_stage_sdc $::env(SHIFT_SDC)
 set_parasitics
 set_repair_cells
 
@@ -22,6 +22,7 @@ set_global_routing_layer_adjustment M5-M7 $::env(GRT_ADJUST_VERTICAL)
 read_global_route_segments $build/grt_func.segments
 estimate_parasitics -global_routing
 require_wire_parasitics grt_shift
+read_shift_sdc_through_gates
 report_timing_summary grt_shift.before
 
 # REPAIR

@@ -94,10 +94,10 @@ $(HANDOFF_TOP).%.spef: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)/extract.tcl
 define handoff_sdc
 $(HANDOFF_TOP).$(1).%.sdc: $(HANDOFF_TOP).%.spef $(HANDOFF_TOP).v $(2) \
     $(HANDOFF_SCRIPTS)/sdc.tcl $(HANDOFF_SCRIPTS)/rewrite_sdc.tcl $(HANDOFF_SCRIPTS)/sdc_check.tcl \
-    $(HANDOFF_SCRIPTS)/corner.tcl
+    $(HANDOFF_SCRIPTS)/corner.tcl flow/shift_sdc.tcl
 	$$(call handoff_logged,sdc.$(1).$$*,HANDOFF_CORNER=$$* HANDOFF_MODE=$(1) HANDOFF_OUT=$$@.tmp \
 	  $$(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/sdc.tcl)
-	$$(call handoff_check,sdc_check.$(1).$$*,HANDOFF_CORNER=$$* CHECK_SDC=$$@.tmp CHECK_NETLIST=$(HANDOFF_TOP).v \
+	$$(call handoff_check,sdc_check.$(1).$$*,HANDOFF_CORNER=$$* CHECK_MODE=$(1) CHECK_SDC=$$@.tmp CHECK_NETLIST=$(HANDOFF_TOP).v \
 	  CHECK_SPEF=$(HANDOFF_TOP).$$*.spef CHECK_SLACK=$(HANDOFF_DIR)/checks/$(DESIGN_TOP).$(1).$$*.slack \
 	  $$(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/sdc_check.tcl)
 	mv $$@.tmp $$@

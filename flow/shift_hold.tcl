@@ -5,13 +5,14 @@
 # checks that the functional constraints never give. The later stages
 # repair functional mode only; they don't remove hold buffers.
 source flow/setup.tcl
+source flow/shift_sdc.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_stage_sdc $::env(SHIFT_SDC)
 set_parasitics
 set_repair_cells
 estimate_parasitics -placement
+read_shift_sdc_through_gates
 report_timing_summary shift_hold.before
 
 # The margin covers the change from placement to routed parasitics.

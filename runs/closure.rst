@@ -1058,9 +1058,20 @@ constraints, puts a delay cell in front of each where functional setup
 through it has 50 ps or more; the insertion limit is 80 cells.
 
 The shift-hold and grt-shift stages before routing read the shift
-constraints the same way as before, so their repair sees only the
-ungated registers; the same change there is left for a run that rebuilds
-from those stages.
+constraints the same way as before at 586d47a, so their repair saw only
+the ungated registers. From the commit after it they read them through
+the gates as well (``flow/shift_sdc.tcl``, shared with the ECO stage and
+the hand-off SDC). On the clean build's clock-tree database
+(``build/flow_r9s``, 3 threads) the shift-hold stage then started from
+-88.1 ps (``u_config_sync.u_snapshot_request_sync.first_stage/D``) and
+inserted 332 hold buffers, where the same stage at 586d47a inserted 774
+on the same database: with the gated registers clocked, the port
+budgets' reference register stands nearer the mean of all registers. No
+build with that change has been routed; the clean run below is at
+586d47a. ``checks-selftest`` gains three cases on a gated scan flop
+(``tests/checks/shift_gates.v``): read through the gates it is clocked,
+read with ``read_sdc`` alone it is not and the test fails, and an SDC that
+does not hold ``scan_en`` stops the reading.
 
 **The list for the clean run.** ``signoff/pending`` is empty for the
 clean ``make signoff`` that follows (Run 10). On ``flow_r9d`` nothing

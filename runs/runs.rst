@@ -458,3 +458,21 @@ standard-cell area in um2 without macros.
      - 0
      - 0
      - 55.3% utilization
+   * - Run 9, ECO stage on a copy of Run 8's routed database (``flow_r9d``, 7 threads), clock-net rule off for its route: 1 swap, 17 hold cells
+     - 586d47a (working tree before it)
+     - ECO
+     - +5.4
+     - 0.0
+     - +5.2 (FF)
+     - 
+     - 13 router markers; sign-off routing check 6 of 6
+     - 
+   * - Run 9, sign-off ``--only routing,slack,electrical`` on ``flow_r9d``'s final database
+     - 586d47a (working tree before it)
+     - final
+     - +5.378
+     - 0.0
+     - -2.5 (FF, shift mode, 1 endpoint); functional met
+     - 
+     - 0
+     - no slew or capacitance miss

@@ -12,7 +12,16 @@ read_db $::env(FLOW_BUILD)/final.odb
 read_spef $::env(HANDOFF_DIR)/$::env(DESIGN_TOP).$corner.spef
 set ::clock_tree_built 1
 file mkdir [file dirname $base]
-read_sdc $source_sdc
+# In shift mode the constraints are read with scan_en's constant on the
+# scan flops' SE pins, as the flow's own shift-mode sessions read them
+# (flow/shift_sdc.tcl), so that the registers behind the region gates are
+# clocked and take part in the reference register's choice.
+if {$mode eq "shift"} {
+  source flow/shift_sdc.tcl
+  with_shift_gates_through {read_sdc $source_sdc}
+} else {
+  read_sdc $source_sdc
+}
 
 # REFERENCES
 # The project's SDC counts each port budget from the clock pin of the

@@ -41,7 +41,13 @@ proc main {} {
       return $found
     }]
   }
-  if {[catch {tee -variable messages [list read_sdc $sdc]} message]} {
+  # Shift mode is read as the hand-off SDC was written (flow/shift_sdc.tcl).
+  set read [list read_sdc $sdc]
+  if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) eq "shift"} {
+    source flow/shift_sdc.tcl
+    set read [list with_shift_gates_through $read]
+  }
+  if {[catch {tee -variable messages $read} message]} {
     puts "FAIL $sdc does not read: $message"
     return 1
   }

@@ -115,5 +115,22 @@ expect_failure reset_missing_unit "FAIL setup" \
 expect_failure reset_timeout "vvp exited with 124" \
     reset_check RESET_XCHECK_TIMEOUT=1 scripts/reset_xcheck.sh +idle_cycles=100000000
 
+# SHIFT-MODE READING (flow/shift_sdc.tcl)
+# The good case must pass; reading without the move, and an SDC that does
+# not hold scan_en, must fail.
+shift_gates=(env PLATFORM_DIR=$platform CHECKS_BUILD=$out "${openroad_run[@]}" tests/checks/shift_gates.tcl)
+if SHIFT_GATES_CASE=1 "${shift_gates[@]}" > "$out/shift_gates_good.log" 2>&1 \
+    && grep -qF "PASS flop/SI timed on scan_clk through the gate" "$out/shift_gates_good.log"; then
+    echo "PASS shift_gates_good: clocked through the gate"
+    passed=$((passed + 1))
+else
+    echo "FAIL shift_gates_good: not clocked through the gate (log $out/shift_gates_good.log)"
+    failed=$((failed + 1))
+fi
+expect_failure shift_gates_plain "FAIL flop/SI has no hold check on scan_clk" \
+    env SHIFT_GATES_CASE=1 SHIFT_GATES_READ=plain "${shift_gates[@]}"
+expect_failure shift_gates_no_case "held scan_en at 1 0 times, not once" \
+    env SHIFT_GATES_CASE=0 "${shift_gates[@]}"
+
 echo "checks-selftest: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
