@@ -33,57 +33,62 @@ The block is **not signed off**. The last whole sign-off run is Run 5a
 `make signoff` build of 10c28ef, it ended **SIGNOFF OPEN** with 24 checks
 passed and every failure of the four open checks (slack, electrical,
 clocks, IR) on the list in `signoff/pending`. Since then each failing class
-has been traced to its cause and the flow changed there (`runs/closure.rst`):
-the RTL change above for setup, SLVT clock cells and double-spaced clock
-nets on M5 to M7 for the trees, scan chains stitched by clock leaf and
-scan_clk's APB branch padded for shift-mode hold, margins and a 100 um wire
-limit for slew, the core's M5 straps run up to the macros' low edges for
-IR drop, and an ECO stage on the routed database
-(`runs/eco_stage.rst`: on the clean build of 10c28ef it took SS setup from
--103.0 to -0.9 ps and FF hold from -38.0 to +2.1 ps, and slew misses from
-683 to 265). The clean build of 5c46bd4 (Run 6, `runs/closure.rst`) reached detailed
-routing with overflow 0 but did not converge there (178 markers after 19
-iterations, under the first low half's corner beside the middle gap).
-Run 7 found that a session reading the global-route database or its
-guides times every net without wire; the flow now passes the global
-routes themselves between sessions. Run 8 (`runs/closure.rst`) found the
-cause of the markers: the floorplan put every `fab_tx_data` pin over the
-payload pair that does not store its bit (the pairs were taken by list
-position, and the sorted names run high before low), so all 1,024
-write-data bits crossed the middle gap twice. With the pins over their
-pair (27df40f, and a floorplan check that failed on the old placement),
-routed demand fell by 13%, global route at 0.20 on every layer ended with
-overflow 0 and -38.7 ps at SS on one endpoint after repair, and detailed
-routing converged with no marker after 6 iterations. The routed database
-timed +5.5 ps at SS and -3.9 ps hold at FF on 3 endpoints before any ECO,
-and the clock trunk on global-route wires measured 342.9 ps insertion and
-59.1 ps skew at SS. The ECO stage's own route on that database left 185
-markers between double-spaced clock nets and the rails, whose cause is
-not yet found, so Run 8's sign-off figures were measured without it on a
-build that is not clean (`build/flow_r8n`, see below). The sign-off command's RTL match proved the
-netlist equal to the RTL in Runs 3, 5a and 5b but found 179 registers
-different in Run 4, on identical inputs; its two rows stay on the list
-with a `tool:` reason, and the project's lockstep comparison
-(`make rtl-lockstep`, `runs/rtl_lockstep.rst`) stands in for it.
+has been traced to its cause and the flow changed there (`runs/closure.rst`,
+Runs 6 to 9):
 
-Run 8's measurement (`runs/closure.rst`, Run 8): `signoff run --only
-slack,clocks,electrical,ir,routing` on `build/flow_r8n`, the final stage of
-Run 8's routed database without the ECO stage (built from b736545 with 7
-threads up to detailed routing, 12 in it, 8 after), and the project's
-own checks on the same database. This is not a clean `make signoff` and
-not a whole run; the RTL match, DRC, LVS and the other checks were not
-run on it.
+- the RTL change above for setup;
+- SLVT clock cells and double-spaced clock nets on M5 to M7 for the trees,
+  which now measure 325.9 ps insertion and 64.4 ps skew at SS (Run 8);
+- scan chains stitched by clock leaf and scan_clk's APB branch padded for
+  shift-mode hold, margins and a 100 um wire limit for slew, and the
+  core's M5 straps run up to the macros' low edges for IR drop;
+- the write-data pins over the payload pair that stores their bit (Run 8:
+  the floorplan had put all 1,024 over the other pair, and detailed
+  routing had not converged; with the fix it converged with no marker
+  after 6 iterations);
+- an ECO stage on the routed database (`runs/eco_stage.rst`), whose route
+  now takes the clock nets' double-spacing rule off while it runs (Run 9:
+  a second router session held their pin-access wires to that rule
+  against the rails and left 185 markers; now the sign-off routing check
+  passes on its result);
+- shift-mode timing through the region gates in the project's own
+  sessions (Run 9: with `scan_en` held at 1 on the port, OpenSTA clocks no
+  register behind a region gate, so the shift-mode repair had seen only
+  the ungated tenth of the registers; `flow/shift_sdc.tcl`).
 
-| Class | Run 5a | Run 8, `flow_r8n` |
-| --- | --- | --- |
-| setup at SS, both modes | -88.0 ps, 489 endpoints | +5.5 ps (met in every mode and corner) |
-| hold | -40.6 ps at FF, -18.8 ps at TT | -3.3 ps at FF (2 functional, 3 shift endpoints, tracker write data); met at SS and TT |
-| slew, capacitance | 683 pins, 1 pin | 2 pins at SS (worst 329.3 ps against 320), none |
-| static IR drop | 2.07% on VDD | 0.98% on VDD, 0.87% on VSS (PASS) |
-| routing | 0 markers | 6 of 6 items pass; 0 router markers after 6 iterations |
-| clk_core insertion, skew across regions | 499.6 / 191.1 ps at SS | 325.9 / 64.4 ps at SS, 225.3 / 53.6 ps at FF (PASS) |
-| SLVT share, routed utilization | 1.9%, 56.0% | 3.7%, 55.3% |
-| clock port skew, clock slew | 143.2 ps, 62.3 ps | not measured: the clocks check had not ended after 57 minutes and was stopped |
+Run 9's ECO stage on a copy of Run 8's routed database (`build/flow_r9d`),
+followed by `signoff run --only routing,slack,electrical` on its final
+database: setup +5.378 ps at SS, functional hold met at every corner, no
+slew or capacitance miss, routing 6 of 6, and one shift-mode hold miss of
+-2.5 ps at FF (`scan_in[3]` to a scheduler register's SI), which the ECO
+stage's new shift-mode list now covers. The list in `signoff/pending` is
+empty for the clean run that follows (Run 10, a new clone of 586d47a; see
+`runs/closure.rst` for its state). The sign-off command's RTL match proved
+the netlist equal to the RTL in Runs 3, 5a and 5b but found 179 registers
+different in Run 4, on identical inputs; Run 10 tries it again, and the
+project's lockstep comparison (`make rtl-lockstep`,
+`runs/rtl_lockstep.rst`) stands beside it.
+
+Measurements since Run 5a (`runs/closure.rst`, Runs 8 and 9). Run 8:
+`signoff run --only slack,clocks,electrical,ir,routing` on `build/flow_r8n`,
+the final stage of Run 8's routed database without the ECO stage (built
+from b736545 with 7 threads up to detailed routing, 12 in it, 8 after),
+and the project's own checks on it. Run 9: the ECO stage on a copy of that
+routed database (`build/flow_r9d`, working tree before 586d47a, 7 threads),
+then `signoff run --only routing,slack,electrical` on its final database.
+Neither is a clean `make signoff` or a whole run; the RTL match, DRC, LVS
+and the other checks were not run on them.
+
+| Class | Run 5a | Run 8, `flow_r8n` | Run 9, `flow_r9d` |
+| --- | --- | --- | --- |
+| setup at SS, both modes | -88.0 ps, 489 endpoints | +5.5 ps (met in every mode and corner) | +5.378 ps |
+| hold | -40.6 ps at FF, -18.8 ps at TT | -3.3 ps at FF (2 functional, 3 shift endpoints, tracker write data); met at SS and TT | functional met at every corner; shift mode -2.5 ps at FF on 1 endpoint |
+| slew, capacitance | 683 pins, 1 pin | 2 pins at SS (worst 329.3 ps against 320), none | none, none |
+| static IR drop | 2.07% on VDD | 0.98% on VDD, 0.87% on VSS (PASS) | not run |
+| routing | 0 markers | 6 of 6 items pass; 0 router markers after 6 iterations | 6 of 6 items pass (the ECO route's own checker left 13 markers) |
+| clk_core insertion, skew across regions | 499.6 / 191.1 ps at SS | 325.9 / 64.4 ps at SS, 225.3 / 53.6 ps at FF (PASS) | not run (clock nets unchanged by the ECO stage) |
+| SLVT share, routed utilization | 1.9%, 56.0% | 3.7%, 55.3% | not run |
+| clock port skew, clock slew | 143.2 ps, 62.3 ps | not measured: the clocks check had not ended after 57 minutes and was stopped | not run |
 
 The figures below come from Run 5a (clean build of 10c28ef, whole
 sign-off run at 3eebdb6) unless a row names another. The failure classes,
@@ -130,12 +135,21 @@ gives 100,000 planned cells, which the netlist meets. With 15,854 flops and
 
 Known weaknesses:
 
-- The ECO stage's detailed route on Run 8's routed database left 185 M2
-  spacing markers between clock nets under the double-spacing rule and
-  the supply rails, on nets it had not been given, and did not clear them
-  in 27 iterations; the routing session itself had passed the same wires.
-  Until the cause is found the stage cannot be relied on (`runs/closure.rst`,
-  Run 8). Its summary now lists the router's markers.
+- The ECO stage's route ends with markers in the router's own report (13
+  on Run 9's copy of the routed database: shorts and end-of-line markers
+  on six nets, which no later iteration took up), and it stops once on a
+  pin without access (DRT-1231) before it routes that net again. The
+  sign-off routing check, which runs its checker afresh, passed on that
+  result; the stage warns and goes on rather than failing on them.
+- The ECO stage's shift-mode delay cells are placed from a list made on
+  the routed database before the functional changes, one cell per
+  endpoint, and are judged only by the check session after the route.
+- Up to 586d47a the project's shift-mode sessions timed no register
+  behind a region gate (`flow/shift_sdc.tcl`); the clean run of Run 10 is
+  at that commit, so its shift-hold and grt-shift repairs saw only the
+  ungated registers and its ECO stage alone repairs the others. From
+  34e740a the shift-hold stage reads them too (332 hold buffers against
+  774 on the same database); no build with it has been routed.
 - The payload macros' clock pins hung at the end of their taps' long
   leaf nets and clocked 35 to 40 ps after the registers on global-route
   parasitics, which left 392 hold misses (-39.4 ps at FF) at their
@@ -143,17 +157,18 @@ Known weaknesses:
   the stage's own report after repair had shown none. The clock-tree
   stage now puts a buffer beside each of those pins; no build with it has
   been routed.
-- Run 8's figures come from a build that is not the flow's clean one
-  (no ECO stage, 7 flow threads to detailed routing) and from a sign-off
-  run of five checks; no clean `make signoff` has run since Run 5a, whose
-  figures the targets table below keeps.
+- Run 8's and Run 9's figures come from builds that are not the flow's
+  clean one and from sign-off runs of a few checks; no clean `make
+  signoff` has ended since Run 5a, whose figures the targets table below
+  keeps.
 - The ECO stage left 265 slew misses and one setup miss of -0.9 ps on the
   clean build of 10c28ef, has no slew or capacitance buffering of its own,
   and twice stopped the router on pins of kept nets without access
   (DRT-1231, about 11 minutes each) before it routed them again. It was
   run step by step there, not by `make eco` end to end
   (`runs/eco_stage.rst`).
-- Shift-mode hold still needs about 3,400 buffers. The APB branch of
+- Shift-mode hold needed about 3,400 buffers in Run 5a's build (counted
+  before the shift-mode sessions saw the gated registers). The APB branch of
   scan_clk is padded to clock the APB sinks with the core sinks at SS, but
   the core branch and trunk are mostly wire and the pads mostly cell
   delay, so at FF the APB tree still clocks about 185 ps early and about
