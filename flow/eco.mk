@@ -15,6 +15,10 @@ ECO_SLVT_SHARE_MAX  ?= 0.30
 # 39 shift-mode endpoints were under the hold margin.
 ECO_SIZE_LIMIT      ?= 200
 ECO_INSERT_LIMIT    ?= 80
+# Shift-mode hold endpoints get this cell, where functional setup through
+# the pin has this much more than the setup guard.
+ECO_SHIFT_HOLD_CELL     ?= HB1xp67_ASAP7_75t_R
+ECO_SHIFT_SETUP_ROOM_PS ?= 60
 # Detailed route attempts, each after a DRT-1231 stop, and pins whose nets
 # are routed again from the start because they stopped an earlier run
 # (instance/pin, as the router names them, with each $ written $$).
@@ -23,6 +27,7 @@ ECO_REROUTE_PINS    ?=
 
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_GUARD_PS ECO_SETUP_GUARD_PS
 export ECO_ROUNDS ECO_SLVT_SHARE_MAX ECO_SIZE_LIMIT ECO_INSERT_LIMIT ECO_ROUTE_ATTEMPTS ECO_REROUTE_PINS
+export ECO_SHIFT_HOLD_CELL ECO_SHIFT_SETUP_ROOM_PS
 
 .PHONY: eco
 

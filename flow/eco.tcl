@@ -537,8 +537,12 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "inserted: $inserted cells"
 
 # Shift-mode endpoints short of hold, from the shift_list session: each
-# gets one delay cell in front of it, unless functional setup through the
-# pin is under the guard. The shift_after session times the result.
+# gets one small delay cell (ECO_SHIFT_HOLD_CELL) in front of it, where
+# functional setup through the pin has room for the cell as well as the
+# guard (ECO_SHIFT_SETUP_ROOM_PS more). With the guard alone, an HB4xp67
+# in front of two ingress registers' D pins cost 116.5 ps at SS and left
+# -4.1 ps there after the route (Run 10). The shift_after session times
+# the result.
 if {![file exists $reports/eco.shift_hold.txt]} {
   error "no shift-mode hold list $reports/eco.shift_hold.txt: the shift_list session has not run"
 }
@@ -570,8 +574,8 @@ foreach pin_name $shift_pins {
     continue
   }
   set setup [get_property $pin slack_max]
-  if {$setup ne "" && $setup < $setup_guard} {
-    puts "shift-mode hold endpoint $pin_name: functional setup [format %.1f $setup] ps under the guard, left"
+  if {$setup ne "" && $setup < $setup_guard + $::env(ECO_SHIFT_SETUP_ROOM_PS)} {
+    puts "shift-mode hold endpoint $pin_name: functional setup [format %.1f $setup] ps, no room for a cell, left"
     continue
   }
   if {$inserted + $shift_inserted >= $::env(ECO_INSERT_LIMIT)} {
@@ -579,7 +583,7 @@ foreach pin_name $shift_pins {
     continue
   }
   incr shift_inserted
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+  insert_buffer -buffer_cell $::env(ECO_SHIFT_HOLD_CELL) -load_pins $pin \
     -buffer_name eco_shift_hold_$shift_inserted -net_name eco_shift_hold_net_$shift_inserted
 }
 puts "shift-mode hold: [llength $shift_pins] endpoints listed, $shift_inserted delay cells inserted"

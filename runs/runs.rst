@@ -476,3 +476,30 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - no slew or capacitance miss
+   * - Run 9, ECO stage with HB1xp67 shift-mode cells and setup room on another copy (``flow_r9e``, 6 threads): 1 swap, 17 + 37 cells
+     - working tree before the commit after 34e740a
+     - ECO
+     - +5.4
+     - 0.0
+     - +5.2 (FF); shift mode +4.4 (FF)
+     - 
+     - 12 router markers
+     - 
+   * - Run 10, clean ``make signoff`` of 586d47a (``/work/clean9``): detailed route
+     - 8d4465d, then 586d47a
+     - detailed route
+     - +5.5 (ECO's first timing)
+     - 0.0
+     - -3.9 (FF, 3 endpoints)
+     - 0
+     - 0 (iteration 6)
+     - 
+   * - Run 10, its ECO stage: 1 swap, 17 + 39 cells; sign-off slack item setup/func/SS -4.145 ps on 2 endpoints, every hold item met
+     - 586d47a
+     - ECO
+     - -4.1
+     - -6.7
+     - +5.2 (FF); shift mode +5.0 (FF)
+     - 
+     - 28 router markers
+     - 

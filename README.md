@@ -143,7 +143,11 @@ Known weaknesses:
   result; the stage warns and goes on rather than failing on them.
 - The ECO stage's shift-mode delay cells are placed from a list made on
   the routed database before the functional changes, one cell per
-  endpoint, and are judged only by the check session after the route.
+  endpoint, and are judged only by the check session after the route. In
+  Run 10 (586d47a) two of them, HB4xp67 cells before ingress-register D
+  pins, cost 116.5 ps at SS and left functional setup at -4.1 ps on 2
+  endpoints; the stage now uses HB1xp67 and asks for room for the cell
+  over the setup guard.
 - Up to 586d47a the project's shift-mode sessions timed no register
   behind a region gate (`flow/shift_sdc.tcl`); the clean run of Run 10 is
   at that commit, so its shift-hold and grt-shift repairs saw only the
