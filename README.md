@@ -63,10 +63,10 @@ slew or capacitance miss, routing 6 of 6, and one shift-mode hold miss of
 -2.5 ps at FF (`scan_in[3]` to a scheduler register's SI), which the ECO
 stage's new shift-mode list now covers. The clean `make signoff` of
 586d47a (Run 10, `runs/closure.rst`) had, by the time of this writing,
-passed every hold item in both modes and every electrical item, and
-failed one: setup at SS by 4.145 ps on 2 ingress-register endpoints,
+passed every hold item in both modes, every electrical item, clocks (port
+skew and clock slew), IR drop, DRC, LVS and routing, and failed one: setup at SS by 4.145 ps on 2 ingress-register endpoints,
 where its ECO stage had put a large shift-mode delay cell (now mended in
-f9bed72, not yet run clean); its other checks had not ended.
+f9bed72, not yet run clean); the RTL match and the own checks had not ended.
 `signoff/pending` lists that item. The sign-off command's RTL match proved
 the netlist equal to the RTL in Runs 3, 5a and 5b but found 179 registers
 different in Run 4, on identical inputs; Run 10 tries it again, and the
