@@ -37,11 +37,16 @@ read_slang -D SYNTHESIS --top $top -G FUNCTIONS=$::env(FUNCTIONS) {*}$::env(RTL_
 hierarchy -check -top $top
 
 # REGISTERS
-# Registers are kept so that opt_merge leaves duplicate registers apart
-# (the seven region resets, issue_tag beside issue_index). A merged register
-# has no partner of its own in the RTL, and the RTL-match proof then failed
-# for most of the design.
-setattr -set keep 1 {t:$*dff*}
+# Registers are kept so that no pass merges duplicate registers (the region
+# resets, reset_tb's four bank copies, issue_tag beside issue_index). A merged
+# register has no partner of its own in the RTL, and the RTL-match proof then
+# fails for everything behind it. The keep goes on single-bit flops: on a
+# word-wide register, wreduce still drops the bits that equal another bit of
+# the same word (it cut reset_tb to one flop that reset all four tracker
+# banks), so every register is split to bits first.
+yosys proc
+simplemap {t:$*dff*}
+setattr -set keep 1 {t:$_*DFF*}
 
 # GENERIC SYNTHESIS
 # The generic ABC pass and the kit's adder map are skipped, because both map

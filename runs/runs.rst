@@ -503,3 +503,21 @@ standard-cell area in um2 without macros.
      - 
      - 28 router markers
      - 
+   * - ``flow_r9e``'s final database, ``signoff run --only slack,electrical``: every timing item met (electrical 13 of 13; slack failed only on the stale pending row)
+     - working tree before f9bed72
+     - sign-off
+     - +5.381 (SS)
+     - 0.0
+     - +3.746
+     - 
+     - 
+     - 
+   * - Run 10, sign-off run: SIGNOFF FAIL on rtl (179 registers and 135 macro inputs behind tracker banks 1 to 3, whose reset flops synthesis merged into one) and slack (setup above); 26 checks passed
+     - 586d47a
+     - sign-off
+     - -4.145 (SS)
+     - -6.7
+     - met
+     - 
+     - 
+     - 

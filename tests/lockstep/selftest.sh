@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Own test of scripts/rtl_lockstep.sh: a short run on the given netlist must
 # pass, and the same run with the buffer that drives lnk_flit_valid made an
-# inverter must fail with a difference on that output.
+# inverter must fail with a difference on that output. The inverter is
+# INVx4 of the buffer's flavour: not every buffer size has an inverter of
+# the same name (there is no INVx16f for BUFx16f).
 # Usage: tests/lockstep/selftest.sh [NETLIST.v | DATABASE.odb]
 set -u
 cd "$(dirname "$0")/../.."
@@ -31,15 +33,16 @@ if [[ -z $driver ]]; then
 else
     cell=${driver%% *}
     instance=${driver#* }
-    LOCKSTEP_DIR=$work/bad LOCKSTEP_SEEDS=1 LOCKSTEP_CYCLES=300 LOCKSTEP_MUTATE="$instance:${cell/BUF/INV}" \
+    inverter=INVx4_ASAP7_75t_${cell##*_75t_}
+    LOCKSTEP_DIR=$work/bad LOCKSTEP_SEEDS=1 LOCKSTEP_CYCLES=300 LOCKSTEP_MUTATE="$instance:$inverter" \
         bash scripts/rtl_lockstep.sh "$work/good/netlist.v" > "$work/bad.log" 2>&1
     status=$?
     if [[ $status -ne 0 ]] && grep -q "^differ cycle [0-9]* lnk_flit_valid" "$work/bad.log" \
             && grep -q "^lockstep: 0 of 1 seeds passed" "$work/bad.log"; then
-        echo "PASS lockstep_bad: $instance made a ${cell/BUF/INV} fails, exit $status"
+        echo "PASS lockstep_bad: $instance made a $inverter fails, exit $status"
         passed=$((passed + 1))
     else
-        echo "FAIL lockstep_bad: exit $status with $instance made a ${cell/BUF/INV} (log $work/bad.log)"
+        echo "FAIL lockstep_bad: exit $status with $instance made a $inverter (log $work/bad.log)"
         failed=$((failed + 1))
     fi
 fi
