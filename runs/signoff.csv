@@ -4,16 +4,16 @@ hiiaka_vcs,bench_payload_in_bytes_per_cycle,64
 hiiaka_vcs,bench_payload_out_bytes_per_cycle,64
 hiiaka_vcs,bench_pick_rate,1
 hiiaka_vcs,bench_pick_to_flit_cycles,6
-hiiaka_vcs,cell_area_um2,15171.7
+hiiaka_vcs,cell_area_um2,14984.2
 hiiaka_vcs,core_area_um2,37432.1
 hiiaka_vcs,die_area_um2,39499.7
 hiiaka_vcs,excepted_endpoints,196
 hiiaka_vcs,exceptions,12
-hiiaka_vcs,hold_slack_ns,-0.040598
+hiiaka_vcs,hold_slack_ns,0.003745
 hiiaka_vcs,max_delays_ns,1.25
 hiiaka_vcs,period_ns,1.25
-hiiaka_vcs,power_mw,81.6664
-hiiaka_vcs,setup_slack_ns,-0.087973
-hiiaka_vcs,synth_cells,98225
-hiiaka_vcs,timed_endpoints,68714
-hiiaka_vcs,wire_length_um,955603
+hiiaka_vcs,power_mw,80.4256
+hiiaka_vcs,setup_slack_ns,-0.004145
+hiiaka_vcs,synth_cells,99758
+hiiaka_vcs,timed_endpoints,69024
+hiiaka_vcs,wire_length_um,798975
