@@ -316,8 +316,10 @@ added:
      - 1.0 mW
      - 4.0 mW
 
-The macros add 14 mW in all. The block's power at the workload comes with
-the release record.
+The macros add 14 mW in all. In Run 10 (the clean build of 586d47a) the
+sign-off command's power check gave 80.4 mW at TT on the workload, 37.0 mW
+of it counted in the macros, and its drop check 0.98% on VDD and 0.87% on
+VSS. The release record gives the release's figures.
 
 SRAM views
 ----------

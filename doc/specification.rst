@@ -644,6 +644,19 @@ bank on its TB region, and the payload macros on the ungated tree.
 Trunk buffers may be SLVT. Ungated branches to port registers are padded by
 one gate delay so that every port register lands within 25 ps of the mean.
 
+Measured trunk
+~~~~~~~~~~~~~~
+
+The table below is generated from the project's trunk report of the routed
+block (``make trunk-report``, then ``make trunk-table``). Every region
+meets the 350 ps insertion bound and the 80 ps skew bound at both corners.
+The port registers' aim of 25 ps is missed at SS by ``fc_data[7]``, an
+ungated ``lnk_fc`` port register that arrives 34.9 ps before the mean; the
+sign-off command's port-skew check, whose bar is 62.5 ps, passes (33.8 ps
+at SS in the same run).
+
+.. include:: trunk_measured.rst
+
 Region gates and enables
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -294,3 +294,13 @@ trunk-report: $(TRUNK_DB) scripts/trunk_report.tcl
 
 trunk-report-grt: $(TRUNK_GRT_DB) scripts/trunk_report.tcl
 	$(call trunk_report,$(TRUNK_GRT_DB),,$(TRUNK_GRT_SEGMENTS),trunk_report_grt)
+
+# The specification's measured trunk table, from the routed trunk report.
+# TRUNK_TABLE_RUN names the build in the table.
+.PHONY: trunk-table
+TRUNK_TABLE_RUN ?= $(FLOW_BUILD)
+trunk-table: scripts/trunk_table.py
+	@test -f $(FLOW_BUILD)/logs/trunk_report.slow.log -a -f $(FLOW_BUILD)/logs/trunk_report.fast.log \
+	  || { echo "no trunk report in $(FLOW_BUILD)/logs: run make trunk-report first"; exit 1; }
+	python3 scripts/trunk_table.py $(FLOW_BUILD)/logs/trunk_report.slow.log $(FLOW_BUILD)/logs/trunk_report.fast.log \
+	  "$(TRUNK_TABLE_RUN)" doc/trunk_measured.rst

@@ -132,5 +132,30 @@ expect_failure shift_gates_plain "FAIL flop/SI has no hold check on scan_clk" \
 expect_failure shift_gates_no_case "held scan_en at 1 0 times, not once" \
     env SHIFT_GATES_CASE=0 "${shift_gates[@]}"
 
+# TRUNK TABLE (scripts/trunk_table.py)
+# Run 10's trunk reports must give a table; a line that does not parse and
+# the corners swapped must fail and write nothing.
+for corner in slow fast; do
+    grep -v '^#' tests/checks/trunk_report.$corner.log > "$out/trunk_$corner.log"
+done
+sed 's/^PK  *\([0-9]*\) /PK \1 x /' "$out/trunk_slow.log" > "$out/trunk_bad_line.log"
+rm -f "$out/trunk_table_good.rst" "$out/trunk_table_bad.rst"
+if python3 scripts/trunk_table.py "$out/trunk_slow.log" "$out/trunk_fast.log" "test" "$out/trunk_table_good.rst" \
+        > "$out/trunk_table_good.log" 2>&1 && grep -qF -- "- 280.6 to 326.0" "$out/trunk_table_good.rst"; then
+    echo "PASS trunk_table_good: table written"
+    passed=$((passed + 1))
+else
+    echo "FAIL trunk_table_good: no table (log $out/trunk_table_good.log)"
+    failed=$((failed + 1))
+fi
+expect_failure trunk_table_bad_line "line 5 does not parse" \
+    python3 scripts/trunk_table.py "$out/trunk_bad_line.log" "$out/trunk_fast.log" test "$out/trunk_table_bad.rst"
+expect_failure trunk_table_swapped "not a routed trunk report at the slow corner" \
+    python3 scripts/trunk_table.py "$out/trunk_fast.log" "$out/trunk_slow.log" test "$out/trunk_table_bad.rst"
+if [[ -e $out/trunk_table_bad.rst ]]; then
+    echo "FAIL trunk_table_nothing_written: a failing run left $out/trunk_table_bad.rst"
+    failed=$((failed + 1))
+fi
+
 echo "checks-selftest: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
