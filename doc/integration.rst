@@ -394,7 +394,13 @@ Note the following when the views are used:
 - The clocks must be propagated at the chip level. With an ideal clock the
   timer leaves the model's clock-tree arcs out.
 - The capacitance of a model output pin is the block's own wire to the
-  pin, and OpenROAD adds it to the load on the pin.
+  pin, and OpenROAD adds it to the load on the pin. Lumped so, the wire
+  makes the model's clock-to-output delays a little early: by up to 3.07
+  ps on ``lnk_flit_valid`` (at FF; 2.45 ps at SS) on Run 10's build, where
+  that wire's own delay is about 20 ps. Setup at the chip through the model
+  should keep that much margin; ``make handoff`` compares three inputs and
+  three outputs of each model with the block and fails if an output is off
+  by more than its wire's delay.
 - The model holds the latest clock-to-output value of each arc, so a hold
   check at the chip through the model is optimistic. Hold at the ports
   should be checked on the netlist with the SPEF.

@@ -17,12 +17,21 @@ HANDOFF_VIEWS = $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v $(HANDOFF
 
 .PHONY: handoff pin-order handoff-selftest
 
-handoff: $(HANDOFF_VIEWS)
+# Port arcs of each timing model against the routed block's own timing
+# under the model's conditions (flow/handoff/arc_check.py). Setup and hold
+# requirements agreed to 0.01 ps on the clean builds of 10c28ef and
+# 586d47a. A clock-to-output delay may differ by the block's own wire from
+# the port's driver to the pin as well, which the model lumps into the pin's
+# capacitance (runs/handoff.rst).
+HANDOFF_ARC_TOLERANCE_PS ?= 0.1
+HANDOFF_ARC_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/$(DESIGN_TOP).arcs.$(corner).txt)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_ARC_CHECKS)
 	@echo "hand-off views in $(HANDOFF_DIR):"; cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
 
 # Each corner is extracted and modelled in turn, since every session of the
 # 100,000-cell block holds several GB and takes its own threads.
-.NOTPARALLEL: handoff $(HANDOFF_VIEWS)
+.NOTPARALLEL: handoff $(HANDOFF_VIEWS) $(HANDOFF_ARC_CHECKS)
 
 # Runs a command into a hand-off log and shows the end of the log if it fails.
 define handoff_logged
@@ -113,6 +122,18 @@ $(HANDOFF_TOP)_%.lib: $(HANDOFF_TOP).func.%.sdc $(HANDOFF_TOP).%.spef $(HANDOFF_
 	$(call handoff_check,model_check.$*,CHECK_LIBERTY=$@.tmp CHECK_LIBRARY=$(DESIGN_TOP)_$* \
 	  CHECK_PORTS=$(HANDOFF_DIR)/checks/$(DESIGN_TOP).ports $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/model_check.tcl)
 	mv $@.tmp $@
+
+# MODEL ARCS
+# compare.tcl times the routed block on the corner's SPEF with the SDC that
+# the model was written with, without derates and clock uncertainty, and
+# arc_check.py reads the model's arcs for the same ports.
+$(HANDOFF_DIR)/checks/$(DESIGN_TOP).arcs.%.txt: $(HANDOFF_TOP)_%.lib $(HANDOFF_TOP).%.spef \
+    $(HANDOFF_SCRIPTS)/compare.tcl $(HANDOFF_SCRIPTS)/arc_check.py
+	$(call handoff_logged,compare.$*,HANDOFF_CORNER=$* COMPARE_BARE=1 \
+	  COMPARE_SDC=$(HANDOFF_DIR)/checks/$(DESIGN_TOP).func.$*.model.sdc $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/compare.tcl)
+	$(call handoff_check,arc_check.$*,python3 $(HANDOFF_SCRIPTS)/arc_check.py $(HANDOFF_DIR)/logs/compare.$*.log \
+	  $(HANDOFF_TOP)_$*.lib $(HANDOFF_DIR)/checks/$(DESIGN_TOP).func.$*.model.sdc $(HANDOFF_ARC_TOLERANCE_PS))
+	cp $(HANDOFF_DIR)/logs/arc_check.$*.log $@
 
 # PIN ORDER
 $(HANDOFF_DIR)/pin_order.rst: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)/pin_order.tcl

@@ -304,10 +304,96 @@ block's earliest ``lnk_flit_valid`` output is 331.11 ps under the model's
 conditions against 348.61 ps in the model, so hold at the chip is 17.5 ps
 optimistic on this port.
 
+Run on Run 10's final database
+------------------------------
+
+``make handoff`` ran again on the final database of Run 10, the clean
+build of 586d47a, from the working tree after 3c36ca3:
+
+.. code-block:: sh
+
+   make handoff FLOW_BUILD=/var/cache/hiiaka_clean9/flow \
+       HANDOFF_DIR=/var/cache/hiiaka_build/handoff_r10
+
+It took 40 min 43 s at 4 threads, while Run 11's placement and a landing
+test shared the machine, and every read-back passed: the GDS (201 cells,
+435.402 by 90.720 um), the LEF (2,544 pins, 103,233 obstructions), both
+netlists (546,248 instances with fill), the six SDC files (no warning, no
+unmatched object; every one of the 2,542 ports keeps its slack within
+0.005 ps), and the three models (1,388 setup, 1,387 hold and 1,131
+clock-to-output arcs each).
+
+The comparison of model and block is now a step of ``make handoff``
+(``flow/handoff/compare.tcl`` under the model's conditions, then
+``flow/handoff/arc_check.py``), at every corner. Its first bar for
+clock-to-output was a fixed 3 ps, from the 2.6 ps of the 10c28ef record;
+on Run 10 it failed at FF, where ``lnk_flit_valid`` came out 3.07 ps early
+in the model. The model lumps the block's wire from the port's driver to
+the pin (19.0 fF on ``lnk_flit_valid``) into the pin's capacitance, so the
+model is early by part of that wire's delay and never by more than all of
+it. ``compare.tcl`` now prints the wire's delay (the port's arrival less the
+driver pin's), and the bar for a clock-to-output arc is that delay plus
+0.1 ps. Setup and hold arcs keep the 0.1 ps bar. A model of the wrong
+corner, the trap of writing several corners in one session, is off by tens
+to hundreds of ps and fails either bar. The hand-off self-test plants a
+setup arc 5 ps off, an output arc 3 ps off beside a 2 ps wire, an
+unparsable line, a missing pin and a missing wire line, and each fails
+(21 of 21 pass).
+
+Model against block under the model's conditions, rising edges, in ps
+(``checks/hiiaka_vcs.arcs.CORNER.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - Block
+     - Model
+     - Output wire
+   * - SS
+     - ``fab_tx_valid`` setup / hold
+     - 116.09 / 127.88
+     - 116.09 / 127.88
+     -
+   * - SS
+     - ``lnk_flit_valid`` clock-to-output
+     - 533.66
+     - 531.21
+     - 20.72
+   * - SS
+     - ``lnk_flit_data[0]`` clock-to-output
+     - 498.88
+     - 497.78
+     - 10.19
+   * - TT
+     - ``lnk_flit_valid`` clock-to-output
+     - 397.47
+     - 394.61
+     - 19.98
+   * - FF
+     - ``lnk_flit_valid`` clock-to-output
+     - 322.78
+     - 319.72
+     - 19.49
+   * - FF
+     - ``fab_tx_ready[0]`` clock-to-output
+     - 277.47
+     - 276.76
+     - 3.72
+
+Every setup and hold arc of the three compared inputs agrees within
+0.01 ps at every corner, and the clock-to-output arcs of the three compared
+outputs are 0.6 to 3.07 ps early in the model.
+
+The pin order of this database differs from the note kept in ``doc`` (from
+the 10c28ef build) in the 1,024 ``fab_tx_data`` pins, which now stand over
+the payload pair that stores their bit; ``make pin-order`` copied it there.
+
 Not checked
 -----------
 
-- The model was not compared with the block at TT.
+- Only three inputs and three outputs are compared at each corner.
 - The GDS read-back checks the top cell and the extent only. No DRC or
   LVS ran on the hand-off copy.
 - The abstract is checked for its pins, their direction and a shape each,
@@ -316,11 +402,12 @@ Not checked
 - The parent netlist test was a one-off script, not kept, and covered
   three ports of the SS model, in OpenROAD only. Whether other timers
   count the model's output pin capacitance into the load was not checked.
-- ``compare.tcl`` and ``model_arcs.py`` were run by hand for this page;
-  ``make handoff`` does not run them.
+- The first comparison above (10c28ef) was run by hand with
+  ``compare.tcl`` and ``model_arcs.py``; since the Run 10 trial
+  ``make handoff`` runs ``compare.tcl`` and ``arc_check.py`` itself.
 - ``apb_paddr[0]`` and ``apb_paddr[1]`` report a setup slack of minus their
   input delay under both SDCs. The comparison counts them like any other
   port; the cause was not looked into.
-- ``make handoff`` did not run on a build of the current head, only on the
-  clean build of 10c28ef. It does not compare its pin-order table with the
+- ``make handoff`` ran on the clean builds of 10c28ef and 586d47a, not yet
+  on the release build. It does not compare its pin-order table with the
   note kept in ``doc``; ``make pin-order`` copies it there.

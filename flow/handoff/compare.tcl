@@ -42,6 +42,15 @@ foreach name $outputs {
       lappend arrivals [sta::time_sta_ui [$path_end data_arrival_time]]
     }
     puts [format "ARC %s %s %s clock-to-output %.2f min %.2f" $corner $name $edge {*}$arrivals]
+    # The wire from the port's driver to the pin: its delay is the port's
+    # late arrival less the driver pin's (the wire does not invert). The
+    # port's net has the port's name.
+    set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "$name has [llength $drivers] driver pins, not one"
+    }
+    set driver_arrival [get_property $drivers arrival_max_$edge]
+    puts [format "WIRE %s %s %s %.2f" $corner $name $edge [expr {[lindex $arrivals 0] - $driver_arrival}]]
   }
 }
 

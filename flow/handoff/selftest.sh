@@ -44,6 +44,22 @@ expect() {
 expect fail no_final_database "the final stage has not run" \
     make --no-print-directory -f flow/handoff.mk handoff FLOW_BUILD=$out/no_build HANDOFF_DIR=$out/no_handoff
 
+# MODEL ARCS (arc_check.py, on a hand-written two-port model)
+arc_check=(python3 flow/handoff/arc_check.py)
+arc_inputs=($tests/arcs.lib $tests/arcs.sdc 0.1)
+expect pass arcs_good "arc_check: 6 arcs compared, 0 differ" \
+    "${arc_check[@]}" $tests/arcs_good.log "${arc_inputs[@]}"
+expect fail arcs_setup_off "FAIL ss data_in rise setup" \
+    "${arc_check[@]}" $tests/arcs_setup_off.log "${arc_inputs[@]}"
+expect fail arcs_output_off "FAIL ss data_out fall clock-to-output" \
+    "${arc_check[@]}" $tests/arcs_output_off.log "${arc_inputs[@]}"
+expect fail arcs_unparsed "line does not parse" \
+    "${arc_check[@]}" $tests/arcs_unparsed.log "${arc_inputs[@]}"
+expect fail arcs_missing_pin "no pin data_gone" \
+    "${arc_check[@]}" $tests/arcs_missing_pin.log "${arc_inputs[@]}"
+expect fail arcs_no_wire "no WIRE line for ss data_out fall" \
+    "${arc_check[@]}" $tests/arcs_no_wire.log "${arc_inputs[@]}"
+
 # LAYOUT
 expect fail gds_unreadable "does not read" \
     klayout -zz -r flow/handoff/gds_check.py -rd gds=$tests/not_a_layout.gds -rd design=hiiaka_vcs -rd size="10 10"
