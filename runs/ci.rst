@@ -166,3 +166,16 @@ What failed and what was not checked
   threads instead of 8. Neither test was timed on an idle machine.
 - The lockstep comparison starts eight simulations at once, more than the
   six cores, so they shared them.
+
+Later times
+-----------
+
+The hosted landing test (``.ci/run`` on an empty machine) passed in
+1,180 s and then 1,051 s on the last two landings before this record. A
+local ``make ci`` of the working tree after 3c36ca3 (with the synthesis
+change of bd85623 and the trunk-table self-test cases) passed 17 of 17 in
+1,204 s on the 15-core machine while Run 11's placement (8 threads) and a
+hand-off run (4 threads) shared it. Its longest step is the mutation check,
+1,204 s from the start beside synthesis (bench 796 s, coverage 850 s); the
+flow's steps end by about 1,000 s. The aim of 20 minutes is met on the
+hosted runs and missed by 4 s on the loaded local run.

@@ -161,12 +161,13 @@ a sign-off. ASAP7 comes from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing test (`scripts/ci_tests.sh`, in `build/ci`): lint, bench, coverage and mutants through `signoff` beside synthesis, the reset check and the checks' self-tests, global placement alone (`make global-place`) and scan stitching, `signoff --early` on the globally placed database, the floorplan, chain and scan flush checks, and the lockstep comparison of the scan-stitched netlist with the RTL and its own test; 670 s on 6 cores (`runs/ci.rst`) |
+| `make ci` | the landing test (`scripts/ci_tests.sh`, in `build/ci`): lint, bench, coverage and mutants through `signoff` beside synthesis, the reset check and the checks' self-tests, global placement alone (`make global-place`) and scan stitching, `signoff --early` on the globally placed database, the floorplan, chain and scan flush checks, and the lockstep comparison of the scan-stitched netlist with the RTL and its own test; 1,051 s on the last hosted landing, 1,204 s locally on a loaded machine, the mutation check being the longest step (`runs/ci.rst`) |
 | `make bench`, `make coverage`, `make mutants` | the sign-off tool's bench, coverage and mutation checks |
 | `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `eco`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left; `eco` repairs the routed database by flavour swaps, sizing and a few delay cells and routes only the changed nets |
 | `make own-checks` | the project's own checks: floorplan and chains, scan flush, clock trunk report at SS and FF on the routed and on the global-route database, SLVT share, utilization, four-state reset simulation on RTL and netlist, and the lockstep comparison of the routed netlist with the RTL (`make rtl-lockstep`) with its own test (`make rtl-lockstep-selftest`) |
 | `make signoff` | every stage to GDS, the layout picture (`make layout-image`), then the own checks (log in `build/own_checks.log`) beside `signoff run signoff/hiiaka_vcs.toml -D flow=$(FLOW_BUILD) -j 12 $(SIGNOFF_ARGS)`; it exits non-zero when the verdict is SIGNOFF FAIL or any own check fails; after a change that moves the recorded figures, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | after `make signoff`, every hand-off view from the final database into `build/flow/handoff`, each read back once: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supplies, SPEF per corner, stand-alone SDC for both modes, and the pin order (`doc/pin_order.rst`, `runs/handoff.rst`) |
+| `make handoff` | after `make signoff`, every hand-off view from the final database into `build/flow/handoff`, each read back once: GDS, LEF abstract, Liberty at SS, TT and FF (each compared with the block's own port timing), netlists with and without supplies, SPEF per corner, stand-alone SDC for both modes, and the pin order (`make pin-order` copies it to `doc/pin_order.rst`; `runs/handoff.rst`); about 41 minutes at 4 threads |
+| `make trunk-report`, `make trunk-table` | the clock trunk report on the routed database at SS and FF, and the specification's measured trunk table generated from it (`doc/trunk_measured.rst`) |
 | `make trunk-report-grt` | the clock trunk report on the grt stage's database with global-route parasitics, at SS and FF, before detailed routing |
 | `make model` | the three Murphi models (outside CI) |
 
