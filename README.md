@@ -41,9 +41,21 @@ but not yet run clean:
 
 Of the project's own checks in Run 10 all passed but the lockstep
 self-test, whose bad case asked for a cell the kit lacks (INVx16f); it now
-mutates to INVx4 and passes 2 of 2 on Run 10's database. Run 11, the clean
-`make signoff` of bd85623, is the next whole run. `signoff/pending` is
-empty.
+mutates to INVx4 and passes 2 of 2 on Run 10's database.
+
+Run 11, the clean `make signoff` of bd85623, was still running when this
+was written (`runs/closure.rst`, Run 11). The sign-off RTL match on its
+synthesis netlist passed 6 of 6 in 194 s. Its routing converged with no
+marker, and shift-mode hold needed no ECO cell. Setup did not close, though:
+
+- global route: -57.7 ps on the `fab_tx_ready` registers;
+- after detailed routing: -15.3 ps;
+- the ECO stage's own timing: -4.4 ps on 9 endpoints.
+
+The cause is one register, `granule_release_valid`. It was placed beside
+the packer logic that sets it, 190 um from the queue-manager logic that it
+feeds, and 149 ps of buffers carry the signal across. `signoff/pending`
+lists that item; no fix has been run yet.
 
 The RTL was frozen at 40aa8d7 and changed once, at d0d0120, for the two
 timing paths of the first full pass (design review row T1). The outline is
@@ -119,10 +131,14 @@ Known weaknesses:
 - The ECO stage's shift-mode delay cells are placed from a list made on
   the routed database before the functional changes, one cell per
   endpoint, and are judged only by the check session after the route.
-- Run 10's shift-hold and grt-shift stages ran before 34e740a and so timed
-  only the ungated registers in shift mode; Run 11 is the first clean build
-  whose stages time them all (332 shift-mode hold buffers against 774 on
-  the same tree database).
+- The `fab_tx_ready` path is about 45 logic levels after the register
+  `granule_release_valid`. Placement decides whether it meets 1.25 ns at
+  SS: in Run 10 it met with 1.1 ps to spare at global route, and in Run 11
+  it failed by 57.7 ps there.
+- Run 10's shift-hold and grt-shift stages ran before 34e740a, so they
+  timed only the ungated registers in shift mode. Run 11 is the first
+  clean build whose stages time them all: 309 shift-mode hold buffers, and
+  no ECO cell for shift mode.
 - The payload macros' clock pins hang at the end of long leaf nets; the
   clock-tree stage puts a buffer beside each. Run 10 meets hold everywhere
   with it, but by 6.0 ps at most in functional mode at FF and 3.7 ps in
