@@ -521,3 +521,30 @@ standard-cell area in um2 without macros.
      - 
      - 
      - 
+   * - Run 11, clean ``make signoff`` of bd85623 (``/work/clean11``): global route, 17 endpoints (16 ``fab_tx_ready``)
+     - bd85623
+     - global route
+     - -57.7
+     - -802.9
+     - +9.7 (FF)
+     - 0
+     - 
+     - 
+   * - Run 11: detailed route, 0 markers after 8 iterations; ECO stage's first timing
+     - bd85623
+     - detailed route
+     - -15.3
+     - -155.2
+     - -1.1 (FF, 1 endpoint)
+     - 
+     - 0 (iteration 8)
+     - 
+   * - Run 11: ECO stage before its route, 9 swaps, 23 resized, 14 functional hold cells, no shift-mode cell
+     - bd85623
+     - ECO
+     - -4.4
+     - -22.5
+     - +5.1 (FF)
+     - 
+     - 
+     - 
