@@ -548,3 +548,12 @@ standard-cell area in um2 without macros.
      - 
      - 
      - 
+   * - Run 11: ECO stage after its route (0 router markers), its check session's figures
+     - bd85623
+     - ECO
+     - -1.7
+     - -7.9
+     - +5.1 (FF); shift mode +5.1 (FF)
+     - 
+     - 0 router markers
+     - 

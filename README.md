@@ -50,7 +50,8 @@ marker, and shift-mode hold needed no ECO cell. Setup did not close, though:
 
 - global route: -57.7 ps on the `fab_tx_ready` registers;
 - after detailed routing: -15.3 ps;
-- the ECO stage's own timing: -4.4 ps on 9 endpoints.
+- after the ECO stage (its route left no marker): -1.7 ps on 8 endpoints,
+  with hold, slew and capacitance met.
 
 The cause is one register, `granule_release_valid`. It was placed beside
 the packer logic that sets it, 190 um from the queue-manager logic that it
