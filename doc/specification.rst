@@ -56,8 +56,8 @@ otherwise.
 
 The header store needs 16 entries per function, so the two 128x64 macros
 hold at most 8 functions and the tracker word has room for 3 function bits.
-``FUNCTIONS`` can therefore range from 4 to 8, and the value in that range
-whose trial netlist lands nearest the planned 50,000 cells is built. The
+``FUNCTIONS`` can therefore be 4, 6 or 8, and the value whose trial netlist
+lands nearest the planned 50,000 cells is built. The
 trial synthesis gave 127,086 cells (20,577 flops) at 8 and 94,213 cells
 (15,078 flops) at 4, so ``FUNCTIONS`` is 4. The parts that do not scale
 with it (the flit packer, the tag allocator and the payload buffer) hold
