@@ -42,7 +42,8 @@ otherwise.
      - two 1,024-bit beats
    * - granule reserve
      - 4 per channel, 16 in all
-     - one largest payload each; 112 granules are shared
+     - one largest payload each; 48 granules are shared, so claims stay
+       within 64
    * - tags
      - 1,024
      - four 256-word tracker banks, bank = ``tag[1:0]``
@@ -250,8 +251,7 @@ cycle one granule can be written and one read, whatever the TLP sizes. The
 halves are chosen as follows:
 
 - The packer reads the oldest granule it may read (see Flit packer) from
-  either half. While the ingress register holds a granule to write, the
-  packer reads half ``h`` only when half ``1 - h`` has a free granule.
+  either half.
 - The ingress writes the oldest unwritten granule of the ingress register
   into the half that is not read in that cycle.
 - In a cycle without a read, it writes the half with more free granules,
@@ -263,22 +263,29 @@ written does a read that nothing takes.
 
 Granules are claimed for a whole TLP when its first beat is taken, by
 channel. A claim of ``n`` granules by channel ``c`` is allowed when the
-granules in use beyond each channel's reserve of 4 stay within the 112
+granules in use beyond each channel's reserve of 4 stay within the 48
 shared ones::
 
-    sum over c' != c of max(used[c'] - 4, 0) + max(used[c] + n - 4, 0) <= 112
+    sum over c' != c of max(used[c'] - 4, 0) + max(used[c] + n - 4, 0) <= 48
 
 The ready rule asks for ``n`` = 4. So a channel that holds no granules can
 always take a largest TLP, however many the other channels, stalled on
 credits, hold. One that holds some needs as many shared granules free. The physical granules are taken at the write, and
 a granule's claim ends on the edge that returns it to the free list.
 
-Claims stay within the 112 shared and 4 x 4 reserved granules, which are
-the whole pool of 128, and every granule that is written and not yet
-returned, or waiting to be written, is claimed. So while a granule waits in
-the ingress register, at least one of the 128 is free, and the packer's rule
-above leaves one in the half to be written. The write never waits for a
-half.
+Every granule that is written and not yet returned, or waiting to be
+written, is claimed, and claims stay within the 48 shared and 4 x 4
+reserved granules, 64 in all. So while a granule waits in the ingress
+register, at most 63 are in use and each half has a free granule. The
+packer reads any granule of either half, and the write never waits.
+
+We keep the claims to one half's worth because of throughput. At full load
+a granule is read and another written in every cycle, so the write always
+goes to the half not read, and nothing steers the fill of the halves. With
+claims up to the whole pool, a backlog after a link stall fills one half
+while the packer's next granule lies in the other, and that read must
+wait. The 64 still hold a largest TLP per channel and a shared backlog of
+48 granules.
 
 Tracker banks
 ~~~~~~~~~~~~~
@@ -617,12 +624,9 @@ Granules are numbered in pick order, and their data go to a four-entry
 reorder buffer whose entry for a granule is its number modulo 4. The window
 is the four granules from the next one to be aligned, so no two of them
 share an entry. In each cycle the packer reads the oldest unread granule of
-the window, from either half, a granule of the pick register included.
-While the ingress register holds a granule to write, a granule of half
-``h`` is passed over when half ``1 - h`` has no free granule (see Payload
-buffer). Apart from that, a granule is read in every cycle in which the
-window has an unread one. The alignment stages take the granules out in
-pick order.
+the window, from either half, a granule of the pick register included, so
+a granule is read in every cycle in which the window has an unread one. The
+alignment stages take the granules out in pick order.
 
 Headers are read in pick order into an eight-entry buffer, one entry per
 slot, ahead of the alignment. A queue entry stays allocated until its header
@@ -1007,11 +1011,11 @@ queue_manager
      - 2, 12, 512
      - granule write, one enable and one 6-bit index per half, into the
        half the packer does not read, taken on this edge
-   * - ``granule_waiting``, ``half_free``
+   * - ``granule_waiting``
      - out
-     - 1, 2
-     - from registers; a granule waits in the ingress register, and each half
-       has a free granule
+     - 1
+     - from registers; a granule waits in the ingress register, so both
+       halves are enabled
    * - ``enqueue_valid``, ``enqueue_queue``, ``enqueue_slot``,
        ``enqueue_credits``, ``enqueue_ro``, ``enqueue_ido``
      - out
@@ -1173,10 +1177,6 @@ flit_packer
      - in
      - 128
      - data of the header read on the last edge
-   * - ``granule_waiting``, ``half_free``
-     - in
-     - 1, 2
-     - from the queue manager; limit the halves that may be read
    * - ``payload_read_enable``, ``payload_read_half``,
        ``payload_read_address``
      - out

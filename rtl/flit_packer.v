@@ -24,8 +24,6 @@ module flit_packer #(
     output wire [6:0]   header_read_address,
     input  wire [127:0] header_read_data,
 
-    input  wire         granule_waiting,
-    input  wire [1:0]   half_free,
     output wire         payload_read_enable,
     output wire         payload_read_half,
     output wire [5:0]   payload_read_address,
@@ -191,10 +189,6 @@ module flit_packer #(
         end
     end
 
-    // The ingress write goes to the half not read, so while a granule waits
-    // there a half is read only when the other one has a free granule.
-    wire [1:0]  half_open = ~{2{granule_waiting}} | {half_free[0], half_free[1]};
-
     wire [3:0]  candidate;
     wire [27:0] distance_granule;
     wire [7:0]  distance_channel;
@@ -211,8 +205,7 @@ module flit_packer #(
             assign pick_at[4*d +: 4] = {4{pick_near}} & (4'b0001 << pick_offset[1:0]);
             assign distance_granule[7*d +: 7] = near_listed[d] ? near_granule[7*d +: 7] : pick_granule;
             assign distance_channel[2*d +: 2] = near_listed[d] ? near_channel[2*d +: 2] : pick_queue[1:0];
-            assign candidate[d] = ((near_listed[d] && !near_read[d]) || pick_listed) &&
-                                  half_open[distance_granule[7*d + 6]];
+            assign candidate[d] = (near_listed[d] && !near_read[d]) || pick_listed;
         end
     endgenerate
 

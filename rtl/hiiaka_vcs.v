@@ -154,7 +154,6 @@ module hiiaka_vcs #(
     wire [6:0]          granule_release;
     wire [1:0]          granule_release_channel;
     wire                granule_waiting;
-    wire [1:0]          half_free;
     wire                fabric_protocol_event;
 
     wire [1:0]          packer_credit_return;
@@ -346,7 +345,6 @@ module hiiaka_vcs #(
         .payload_read_enable     (payload_read_enable),
         .payload_read_half       (payload_read_half),
         .granule_waiting         (granule_waiting),
-        .half_free               (half_free),
         .fabric_protocol_event   (fabric_protocol_event),
         .wake                    (qm_wake)
     );
@@ -474,8 +472,6 @@ module hiiaka_vcs #(
         .header_read_enable      (header_read_enable),
         .header_read_address     (header_read_address),
         .header_read_data        (header_read_data),
-        .granule_waiting         (granule_waiting),
-        .half_free               (half_free),
         .payload_read_enable     (payload_read_enable),
         .payload_read_half       (payload_read_half),
         .payload_read_address    (payload_read_address),

@@ -51,7 +51,6 @@ module queue_manager #(
     input  wire                    payload_read_enable,
     input  wire                    payload_read_half,
     output wire                    granule_waiting,
-    output reg  [1:0]              half_free,
 
     output reg                     fabric_protocol_event,
     output wire                    wake
@@ -60,7 +59,7 @@ module queue_manager #(
     localparam Q       = 4 * FUNCTIONS;
     localparam ENTRIES = 4 * Q;
     localparam ENTRY_BITS = (FUNCTIONS > 4) ? 7 : 6;
-    localparam [8:0] SHARED = 9'd112;
+    localparam [8:0] SHARED = 9'd48;
 
     // HELPER FUNCTIONS
 
@@ -181,9 +180,8 @@ module queue_manager #(
 
     // GRANULE WRITE
     // The write takes the half that the packer does not read in this cycle.
-    // The packer reads a half only when the other one has a free granule
-    // while a granule waits here, and claims never exceed the pool, so a
-    // waiting granule is always written.
+    // Claims never exceed the 64 granules of one half, so while a granule
+    // waits here each half has a free one and the write never waits.
     wire [1:0]  written = {2{last_write}} & {last_granule[6], ~last_granule[6]};
     wire [11:0] next_free_index = {written[1] ? free_index_taken[11:6] : free_index_kept[11:6],
                                    written[0] ? free_index_taken[5:0] : free_index_kept[5:0]};
@@ -215,7 +213,7 @@ module queue_manager #(
 
     // FREE LISTS
     // The packer's choice arrives late, so it reaches only the macro
-    // enables, the registers of the last write and half_free. The free map
+    // enables and the registers of the last write. The free map
     // and the granule list take the write on the next edge, and both
     // outcomes of each half's search are registered and selected by the
     // half written.
@@ -223,8 +221,6 @@ module queue_manager #(
     reg  [127:0] free_taken;
     reg  [11:0]  search_kept;
     reg  [11:0]  search_taken;
-    reg  [1:0]   any_kept;
-    reg  [1:0]   any_taken;
     integer h;
 
     always @* begin
@@ -237,8 +233,6 @@ module queue_manager #(
             free_taken[64*h +: 64]  = free_now[64*h +: 64] & ~(64'd1 << next_free_index[6*h +: 6]);
             search_kept[6*h +: 6]  = lowest_of_64(free_now[64*h +: 64]);
             search_taken[6*h +: 6] = lowest_of_64(free_taken[64*h +: 64]);
-            any_kept[h]            = |free_now[64*h +: 64];
-            any_taken[h]           = |free_taken[64*h +: 64];
         end
     end
 
@@ -494,7 +488,6 @@ module queue_manager #(
         if (rst) begin
             free_map        <= {128{1'b1}};
             free_index_kept <= 12'd0;
-            half_free       <= 2'b11;
             half_balance    <= 8'd0;
             last_write      <= 1'b0;
         end else begin
@@ -502,7 +495,6 @@ module queue_manager #(
             half_balance    <= balance_next;
             last_write      <= granule_write;
             free_index_kept <= search_kept;
-            half_free       <= (write_here & any_taken) | (~write_here & any_kept);
         end
     end
 
