@@ -162,11 +162,13 @@ module hiiaka_vcs_tb;
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_ROTATE = 1;                   // one TLP per cycle over traffic_queues in turn
   localparam int TRAFFIC_RANDOM = 2;                   // random mix over traffic_queues
+  localparam int TRAFFIC_READY = 3;                    // one TLP per cycle to a random ready queue
   int traffic_mode;
   int traffic_left;
   int traffic_queues[$];
   int traffic_pointer;
   int traffic_payload = 16;
+  bit traffic_granule_mix;                         // payload of 16, 32, 48 or 64 DW at random
   bit traffic_relaxed;
   bit traffic_id_based;
   int traffic_max_payload = 64;
@@ -274,6 +276,11 @@ module hiiaka_vcs_tb;
   int window_take_bytes[$];
   bit record_queues;
   int sent_queues[$];
+  int granules_held;                               // granules of TLPs taken and not yet sent
+  bit record_occupancy;
+  int occupancy_peak;
+  longint occupancy_sum;
+  int occupancy_cycles;
 
   // FAILURE AND FINISH
 
@@ -455,6 +462,7 @@ module hiiaka_vcs_tb;
     if (lnk_rxc_valid && lnk_rxc_ready) completion_taken(void_window || quiet);
     if (fab_rxc_valid && fab_rxc_ready && !void_window) north_taken();
     if (lnk_fc_valid) credit_taken();
+    if (record_occupancy) sample_occupancy();
 
     if (!void_window && !quiet) check_ready_bits();
     if (edge_now == open_check_edge) check_open_queues();
@@ -472,6 +480,7 @@ module hiiaka_vcs_tb;
     tlp done;
     if (!lost) begin
       done = model.take_beat(t, first, last, fab_tx_data, edge_now);
+      if (first) granules_held += t.granules();
       if (first && record_window) begin
         window_take_edge.push_back(edge_now);
         window_take_bytes.push_back(4 * t.payload_dws());
@@ -543,6 +552,11 @@ module hiiaka_vcs_tb;
       end
     end
 
+    if (traffic_mode == TRAFFIC_READY && traffic_left > 0) begin
+      offer_ready();
+      return;
+    end
+
     if (traffic_mode != TRAFFIC_NONE && traffic_left > 0 && traffic_queues.size() > 0) begin
       for (int n = 0; n < traffic_queues.size(); n++) begin
         int q;
@@ -557,12 +571,29 @@ module hiiaka_vcs_tb;
           continue;
         traffic_left--;
         if (traffic_mode == TRAFFIC_ROTATE)
-          present(make_tlp(q / 4, q % 4, traffic_payload, traffic_four_dw, traffic_relaxed, traffic_id_based,
+          present(make_tlp(q / 4, q % 4, traffic_size(), traffic_four_dw, traffic_relaxed, traffic_id_based,
                            traffic_four_dw ? $urandom_range(traffic_read_max, 1) : 1), 0);
         else present(random_tlp(q), 0);
         return;
       end
     end
+  endfunction
+
+  function automatic int traffic_size();
+    return traffic_granule_mix ? 16 * $urandom_range(4, 1) : traffic_payload;
+  endfunction
+
+  // Unlike the rotation, the last queue offered may be chosen again.
+  function automatic void offer_ready();
+    int ready_queues[$];
+    int q;
+    foreach (traffic_queues[i])
+      if (fab_tx_ready[traffic_queues[i]] && weight_of[traffic_queues[i]] != 0)
+        ready_queues.push_back(traffic_queues[i]);
+    if (ready_queues.size() == 0) return;
+    q = ready_queues[$urandom_range(ready_queues.size() - 1, 0)];
+    traffic_left--;
+    present(make_tlp(q / 4, q % 4, traffic_size(), traffic_four_dw, traffic_relaxed, traffic_id_based, 1), 0);
   endfunction
 
   function automatic void check_ready_bits();
@@ -668,6 +699,7 @@ module hiiaka_vcs_tb;
   function automatic void tlp_sent();
     tlp t = model.emit(flit_dws, flit_first_edge);
     if (t == null) return;
+    granules_held -= t.granules();
     if (record_window) begin
       window_emit_edge.push_back(flit_first_edge);
       window_emit_position.push_back(flit_first_position);
@@ -1325,8 +1357,19 @@ module hiiaka_vcs_tb;
   // Every pick lost in the window takes one TLP off the count. The fabric
   // side is counted the same way between first beats taken, and with
   // payload each TLP must bring 64 bytes in and out.
+  //
+  // The byte counts stay exact at full rate with payloads of whole granules
+  // in mixed sizes, where check_picks is 0. With lnk_flit_ready at 1 the
+  // packer writes a chunk of one granule on every edge, and beat 0 of a flit
+  // that a TLP starts leaves a fixed number of edges after the flit's second
+  // chunk, because a header chunk holds at most 20 DW and two chunks pass
+  // DW 29. The span between two such TLPs is then the number of chunks
+  // between them, and a lost edge only lengthens it. A first beat is taken
+  // only when at most one granule of the TLPs before it is left to write, one
+  // per edge, so the fabric span can't be shorter than their granules either.
   task automatic measure_window(string phase, longint from_edge, longint to_edge, bit with_payload,
-                                output real pick_rate, output real bytes_in, output real bytes_out);
+                                bit check_picks, output real pick_rate, output real bytes_in,
+                                output real bytes_out);
     int a = -1;
     int b = -1;
     int first_take = -1;
@@ -1364,7 +1407,7 @@ module hiiaka_vcs_tb;
              phase, b - a, window_emit_edge[a], window_emit_edge[b], last_take - first_take,
              window_take_edge[first_take], window_take_edge[last_take], pick_rate, bytes_in, bytes_out);
 
-    if (b - a < span)
+    if (check_picks && b - a < span)
       fail($sformatf("%s: %0d TLPs sent over %0d edges, below one pick per cycle", phase, b - a, span));
     if (with_payload && bytes < 64 * span)
       fail($sformatf("%s: %0d payload bytes sent over %0d edges, below 64 a cycle", phase, bytes, span));
@@ -1372,6 +1415,12 @@ module hiiaka_vcs_tb;
       fail($sformatf("%s: %0d payload bytes taken over %0d edges, below 64 a cycle", phase, take_bytes,
                      take_span));
   endtask
+
+  function automatic void sample_occupancy();
+    occupancy_sum += granules_held;
+    occupancy_cycles++;
+    if (granules_held > occupancy_peak) occupancy_peak = granules_held;
+  endfunction
 
   function automatic void start_window();
     window_emit_edge.delete();
@@ -1400,7 +1449,51 @@ module hiiaka_vcs_tb;
     end
     from_edge = window_emit_edge[150];
     to_edge = window_emit_edge[window_emit_edge.size() - 100];
-    measure_window(phase, from_edge, to_edge, 1, pick_rate, bytes_in, bytes_out);
+    measure_window(phase, from_edge, to_edge, 1, 1, pick_rate, bytes_in, bytes_out);
+  endtask
+
+  // Keeps the traffic queues full through a 100-cycle link stall and
+  // measures the 3,000 cycles from 300 cycles after it. The occupancy counts
+  // the granules of TLPs taken and not yet sent, so it also holds those still
+  // in the ingress register and those read into the packer, a few granules in
+  // all. A window whose mean stays at 72 or below may not have held the buffer
+  // over half full, and fails. Each TLP goes to a random ready queue, since
+  // the rotation's fixed order hides most of the loss.
+  task automatic run_stall_window(string phase, output real bytes_in, output real bytes_out);
+    real pick_rate;
+    real occupancy_mean;
+    longint from_edge, to_edge;
+    granules_held = 0;
+    occupancy_peak = 0;
+    occupancy_sum = 0;
+    occupancy_cycles = 0;
+    traffic_relaxed = 1;
+    start_window();
+    traffic_mode = TRAFFIC_READY;
+    traffic_left = 100000;
+    wait_cycles(500);
+    flit_low_until = edge_now + 100;
+    wait_cycles(100 + 300);
+
+    from_edge = edge_now;
+    record_occupancy = 1;
+    wait_cycles(3000);
+    record_occupancy = 0;
+    to_edge = edge_now;
+
+    traffic_left = 0;
+    drain();
+    record_window = 0;
+    traffic_mode = TRAFFIC_NONE;
+    traffic_relaxed = 0;
+    traffic_granule_mix = 0;
+    occupancy_mean = real'(occupancy_sum) / real'(occupancy_cycles);
+    $display("%s: granules taken and not yet sent over edges %0d to %0d, peak %0d, mean %0.1f, buffer 128",
+             phase, from_edge, to_edge, occupancy_peak, occupancy_mean);
+    if (occupancy_mean <= 72.0)
+      fail($sformatf("%s: mean occupancy %0.1f granules, the buffer was not held over half full", phase,
+                     occupancy_mean));
+    measure_window(phase, from_edge, to_edge, 1, 0, pick_rate, bytes_in, bytes_out);
   endtask
 
   task automatic infinite_credits();
@@ -1410,9 +1503,15 @@ module hiiaka_vcs_tb;
     wait_cycles(8);
   endtask
 
+  // At 4 functions the 32 posted and completion entries hold too few granules
+  // of mixed sizes to bring the pool to its limit. The ingress would then wait
+  // for free entries, and its count would drift with the sizes queued, so the
+  // unordered writes (payload, no ordering wait) are added there.
+  localparam bit [3:0] STALL_CHANNELS = FUNCTIONS > 4 ? 4'b0101 : 4'b1101;
+
   task automatic test_workload();
-    real rate[4], bytes_in[4], bytes_out[4];
-    string names[4] = '{"mixed", "posted", "stall", "tagged"};
+    real rate[4], bytes_in[6], bytes_out[6];
+    string names[6] = '{"mixed", "posted", "stall", "tagged", "stall_sizes", "stall_48"};
     real rate_min, in_min, out_min;
     longint from_edge, to_edge;
     set_credits(POSTED, 0, 0, 1, 1);
@@ -1452,7 +1551,7 @@ module hiiaka_vcs_tb;
     record_window = 0;
     traffic_mode = TRAFFIC_NONE;
     traffic_relaxed = 0;
-    measure_window(names[2], from_edge, to_edge, 1, rate[2], bytes_in[2], bytes_out[2]);
+    measure_window(names[2], from_edge, to_edge, 1, 1, rate[2], bytes_in[2], bytes_out[2]);
 
     // Each read gets one completion with all its data. Where the block takes
     // completions more slowly than it picks reads, every tag is in use well
@@ -1479,15 +1578,28 @@ module hiiaka_vcs_tb;
     record_window = 0;
     traffic_mode = TRAFFIC_NONE;
     traffic_four_dw = 0;
-    measure_window(names[3], from_edge, to_edge, 0, rate[3], bytes_in[3], bytes_out[3]);
+    measure_window(names[3], from_edge, to_edge, 0, 1, rate[3], bytes_in[3], bytes_out[3]);
+
+    // Past a stall the backlog keeps more than half of the 128 granules in
+    // use, and every granule of a multi-granule TLP must still be written
+    // and read in a cycle of its own.
+    start_case("writes and completions of 16 to 64 DW with RO after a 100-cycle link stall");
+    use_queues(STALL_CHANNELS);
+    traffic_granule_mix = 1;
+    run_stall_window(names[4], bytes_in[4], bytes_out[4]);
+
+    start_case("48-DW writes and completions with RO after a 100-cycle link stall");
+    use_queues(STALL_CHANNELS);
+    traffic_payload = 48;
+    run_stall_window(names[5], bytes_in[5], bytes_out[5]);
 
     rate_min = rate[0];
     in_min = bytes_in[0];
     out_min = bytes_out[0];
-    for (int i = 1; i < 4; i++) begin
-      if (rate[i] < rate_min) rate_min = rate[i];
-      if (i < 3 && bytes_in[i] < in_min) in_min = bytes_in[i];
-      if (i < 3 && bytes_out[i] < out_min) out_min = bytes_out[i];
+    for (int i = 1; i < 6; i++) begin
+      if (i < 4 && rate[i] < rate_min) rate_min = rate[i];
+      if (i != 3 && bytes_in[i] < in_min) in_min = bytes_in[i];
+      if (i != 3 && bytes_out[i] < out_min) out_min = bytes_out[i];
     end
     $display("FIGURE pick_rate %0.4f", rate_min);
     $display("FIGURE payload_in_bytes_per_cycle %0.2f", in_min);
@@ -3443,7 +3555,7 @@ module hiiaka_vcs_tb;
     void'($urandom(seed));
     $display("TEST %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":     begin edge_limit = 22000; test_workload(); end
+      "workload":     begin edge_limit = 30000; test_workload(); end
       "latency":      begin edge_limit = 5000;  test_latency(); end
       "ordering":     begin edge_limit = 8000;  test_ordering(); end
       "credits":      begin edge_limit = 10000; test_credits(); end
