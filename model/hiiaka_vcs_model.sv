@@ -9,6 +9,8 @@ package hiiaka_vcs_model_pkg;
   localparam int WEIGHT_SLOTS = 4;                // 0x010 to 0x01C, room for 8 functions
   localparam int TAGS = 1024;
   localparam int CHANNELS = 4;
+  localparam int RESERVE_GRANULES = 4;            // per channel
+  localparam int SHARED_GRANULES = 48;
 
   // A grant counts against a debit only when it was taken at least this many
   // edges before the beat that carries the debited TLP. Port register, counter
@@ -300,6 +302,28 @@ package hiiaka_vcs_model_pkg;
       for (int q = 0; q < QUEUES; q++)
         for (int i = 0; i < queue[q].size(); i++) if (queue[q][i].takes_tag()) n++;
       return n;
+    endfunction
+
+    // GRANULE CLAIMS
+
+    // A claim ends when the packer returns the granule, before its TLP leaves
+    // the link. The granules of the TLPs still queued are therefore an upper
+    // bound on a channel's claims, and equal them while nothing of the
+    // channel has been picked.
+    function int queued_granules(int channel);
+      int n = 0;
+      for (int f = 0; f < FUNCTIONS; f++)
+        for (int i = 0; i < queue[4 * f + channel].size(); i++) n += queue[4 * f + channel][i].granules();
+      return n;
+    endfunction
+
+    function bit claim_allowed(int channel, int granules);
+      int beyond = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        int used = queued_granules(c) + (c == channel ? granules : 0);
+        if (used > RESERVE_GRANULES) beyond += used - RESERVE_GRANULES;
+      end
+      return beyond <= SHARED_GRANULES;
     endfunction
 
     // CREDITS

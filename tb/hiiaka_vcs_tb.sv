@@ -157,6 +157,7 @@ module hiiaka_vcs_tb;
   int last_offer_queue = -1;
   bit check_open_after_take;                       // idle block: every open queue ready after a small TLP
   longint open_check_edge = -1;
+  longint ingress_busy_until = -1;                 // two granules may wait in the ingress register up to here
 
   // traffic generators
   localparam int TRAFFIC_NONE = 0;
@@ -478,6 +479,7 @@ module hiiaka_vcs_tb;
       end
     end
     if (open_queue >= 0 && !first) open_queue = -1;
+    if (t.granules() > 1) ingress_busy_until = edge_now + t.granules();
     if (check_open_after_take && first && last && t.payload_dws() <= 16) open_check_edge = edge_now + 1;
     if (first && !last) begin
       open_queue = t.queue();
@@ -584,6 +586,23 @@ module hiiaka_vcs_tb;
     if ((fab_tx_ready & open_mask) != open_mask)
       fail($sformatf("fab_tx_ready %04h in the cycle after a one-granule TLP, expected %04h", fab_tx_ready,
                      open_mask));
+  endfunction
+
+  // Ready bits that the weights, a free entry and the granule rule give at
+  // the queued granules, with nothing left to write in the ingress register
+  function automatic bit [QUEUES-1:0] ready_by_claims();
+    bit [QUEUES-1:0] ready = 0;
+    for (int q = 0; q < QUEUES; q++)
+      ready[q] = weight_of[q] != 0 && model.queue[q].size() < 4 && model.claim_allowed(q % 4, 4);
+    return ready;
+  endfunction
+
+  // Queued granules can only overstate the claims, so a queue that the rule
+  // opens at that count must be ready. Nothing is checked while a second
+  // beat is due or the ingress register may hold two granules to write.
+  function automatic bit [QUEUES-1:0] closed_against_claims();
+    if (open_queue >= 0 || edge_now <= ingress_busy_until + 2) return 0;
+    return ready_by_claims() & ~fab_tx_ready;
   endfunction
 
   // LINK FLIT PARSER
@@ -2334,10 +2353,14 @@ module hiiaka_vcs_tb;
     traffic_left = 0;
     wait_cycles(20);
     $display("R2: %0d TLPs of 256 bytes held by stalled channels", model.queued_total());
-    // Two channels stop claiming at 112 shared plus 2 x 4 reserved granules.
-    if (model.queued_total() != 30)
-      fail($sformatf("R2: %0d TLPs of 256 bytes held, expected 30 with the shared granules full",
+    // Two channels stop claiming at 48 shared plus 2 x 4 reserved granules,
+    // which leaves only the empty posted and non-posted channels open.
+    if (model.queued_total() != 14)
+      fail($sformatf("R2: %0d TLPs of 256 bytes held, expected 14 with the shared granules full",
                      model.queued_total()));
+    if (fab_tx_ready != ready_by_claims())
+      fail($sformatf("R2: fab_tx_ready %04h with the shared granules full, expected %04h", fab_tx_ready,
+                     ready_by_claims()));
     first_write = send(make_tlp(0, POSTED, 64, 1));
     wait_taken(first_write, 40, "R2 first beat");
     first_edge = edge_now;
@@ -2358,8 +2381,9 @@ module hiiaka_vcs_tb;
     if (open_queue >= 0) fail("R2: second beat not taken after weight 0");
     wait_sent(second_write, 60, "R2 posted write");
 
-    // With the shared granules full, the reserve admits exactly one TLP of
-    // a channel that holds none. Queue 4 is still closed here.
+    // With the shared granules full, a channel that holds none is ready, and
+    // the ready rule asks for 4, so its reserve admits exactly one TLP even
+    // when that TLP is a single granule. Queue 4 is still closed here.
     start_case("R2 one-granule TLPs of an empty channel with the shared granules full");
     for (int c = POSTED; c <= NON_POSTED; c++) begin
       tlp list[$];
@@ -2372,6 +2396,9 @@ module hiiaka_vcs_tb;
       for (int f = 0; f < FUNCTIONS; f++) held += model.queue[4 * f + c].size();
       if (held != 1)
         fail($sformatf("R2: channel %0d took %0d TLPs against the granule reserve, expected 1", c, held));
+      if (fab_tx_ready != ready_by_claims())
+        fail($sformatf("R2: fab_tx_ready %04h with channel %0d on its reserve, expected %04h", fab_tx_ready, c,
+                       ready_by_claims()));
       release_withheld(c);
       foreach (list[i]) wait_sent(list[i], 300, "R2 reserve");
     end
