@@ -2410,58 +2410,74 @@ module hiiaka_vcs_tb;
     set_weight(4, 1);
     wait_image();
 
-    // Stalled 256-byte completions and unordered writes fill 54 granules of
-    // each half without a read. One-granule posted and non-posted writes,
-    // also stalled, then alternate between the halves until the shared
-    // granules run out, the posted ones in half 0 when they come first and
-    // in half 1 otherwise. Once the posted writes go, each new posted granule
-    // is written into the other half while the packer reads theirs, and the
-    // other half fills. The packer must then pass over its oldest granule
-    // while a granule waits to be written.
-    for (int round = 0; round < 2; round++) begin
-      int held;
-      int sent_before;
-      int full_half = round == 0 ? 1 : 0;
-      start_case($sformatf("P1 packer reads with half %0d full and a granule waiting", full_half));
-      stall_channel(COMPLETION);
-      stall_channel(UNORDERED);
-      for (int i = 0; i < 15; i++) begin
-        send(make_tlp(i % FUNCTIONS, COMPLETION, 64));
-        if (i < 12) send(make_tlp(i % FUNCTIONS, UNORDERED, 64, 1));
-      end
-      while (!fabric_idle()) wait_cycles(1);
-      wait_cycles(20);
-      if (model.queued_total() != 27)
-        fail($sformatf("P1: %0d TLPs of 256 bytes held, expected all 27", model.queued_total()));
+    // With every channel stalled, a 256-byte TLP fills each reserve. Then
+    // 256-byte completions and unordered writes take turns. With 4 granules
+    // in each of the other two channels, the rule of every channel becomes
+    // C + U <= 52 (granules of the completion and unordered channels), so
+    // 12 more are taken and the claims stop at 48 shared and 16 reserved
+    // granules. The one-granule writes offered behind them would be taken
+    // by any rule that let in more.
+    start_case("P2 claims at 64 granules with every channel stalled, then the backlog leaves with new writes");
+    begin
+      tlp held[$];
+      tlp late[$];
+      bit [QUEUES-1:0] closed;
+      int claimed = 0;
+      int misses = 0;
+      int taken_before, sent_before;
+      for (int c = 0; c < CHANNELS; c++) stall_channel(c);
+      for (int c = 0; c < CHANNELS; c++) held.push_back(send(make_tlp(0, c, 64, 1)));
+      foreach (held[i]) wait_taken(held[i], 40, "P2 reserve");
+      wait_cycles(10);
+      if (fab_tx_ready != ready_by_claims())
+        fail($sformatf("P2: fab_tx_ready %04h with every reserve full, expected %04h", fab_tx_ready,
+                       ready_by_claims()));
 
-      // With 100 shared granules taken, a claim for posted or non-posted is
-      // allowed while their own granules add up to at most 16.
-      stall_channel(POSTED);
-      stall_channel(NON_POSTED);
-      for (int i = 0; i < 9; i++) begin
-        if (round == 0) send(make_tlp(i % FUNCTIONS, POSTED, 16, 1));
-        send(make_tlp(i % FUNCTIONS, NON_POSTED, 16, 1));
-        if (round == 1) send(make_tlp(i % FUNCTIONS, POSTED, 16, 1));
+      for (int i = 0; i < 8; i++) begin
+        late.push_back(send(make_tlp(i % FUNCTIONS, COMPLETION, 64)));
+        late.push_back(send(make_tlp(i % FUNCTIONS, UNORDERED, 64, 1)));
+      end
+      for (int f = 0; f < FUNCTIONS; f++) begin
+        late.push_back(send(make_tlp(f, POSTED, 16, 1)));
+        late.push_back(send(make_tlp(f, NON_POSTED, 16, 1)));
       end
       wait_cycles(100);
-      held = model.queued_total() - 27;
-      if (held != 17)
-        fail($sformatf("P1: %0d one-granule writes taken with 100 shared granules in use, expected 17", held));
-      if (fab_tx_ready != 0) fail($sformatf("P1: fab_tx_ready %04h with the shared granules full", fab_tx_ready));
+      for (int i = late.size() - 1; i >= 0; i--)
+        if (late[i].take_edge != 0) begin
+          held.push_back(late[i]);
+          late.delete(i);
+        end
+      for (int c = 0; c < CHANNELS; c++) claimed += model.queued_granules(c);
+      $display("P2: %0d TLPs holding %0d granules, %0d refused", model.queued_total(), claimed, late.size());
+      if (model.queued_total() != 16 || claimed != 64)
+        fail($sformatf("P2: %0d TLPs holding %0d granules taken with every channel stalled, expected 16 holding 64",
+                       model.queued_total(), claimed));
+      if (fab_tx_ready != 0 || ready_by_claims() != 0)
+        fail($sformatf("P2: fab_tx_ready %04h with the claims at 64 granules, the rule allows %04h", fab_tx_ready,
+                       ready_by_claims()));
 
-      release_withheld(POSTED);
-      send_return(POSTED, 64, 1024);
+      // Once the credits are back, every queue that the rule opens at the
+      // queued granules must be ready, while one-granule posted writes keep
+      // coming behind the refused TLPs.
+      taken_before = model.take_count;
       sent_before = model.emit_count;
-      for (int n = 0; n < 300; n++) begin
-        for (int f = 0; f < FUNCTIONS; f++) keep_offered(4 * f + POSTED, 16);
-        wait_cycles(1);
-      end
-      $display("P1: %0d posted writes sent in the 300 cycles after their credits", model.emit_count - sent_before);
-
-      for (int c = NON_POSTED; c < CHANNELS; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         release_withheld(c);
         send_return(c, 64, 1024);
       end
+      for (int n = 0; n < 200; n++) begin
+        for (int f = 0; f < FUNCTIONS; f++) keep_offered(4 * f + POSTED, 16);
+        wait_cycles(1);
+        closed = closed_against_claims();
+        if (closed == 0) continue;
+        if (misses == 0)
+          fail($sformatf("P2: fab_tx_ready %04h leaves %04h closed, which the rule opens at the queued granules",
+                         fab_tx_ready, closed));
+        misses++;
+      end
+      foreach (held[i]) wait_sent(held[i], 100, "P2 backlog");
+      $display("P2: %0d TLPs taken and %0d sent in the 200 cycles after the credits, %0d cycles with a queue closed against the rule",
+               model.take_count - taken_before, model.emit_count - sent_before, misses);
       drain();
     end
 
