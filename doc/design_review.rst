@@ -23,17 +23,18 @@ by the bench when it runs) or the flow run that covers the fault.
        byte count goes stale. Tags 0 and 4 two cycles apart clash the same
        way.
      - high
-     - Reads go first and every write waits in the bank's 10-entry write
-       queue. A completion takes the update register when the read before
-       was of its index, else the youngest queued word of its index.
+     - Reads go first. Allocations wait in a 3-entry queue per bank,
+       completions that end their request leave a free mark, and a partial
+       completion's word is held in the merge. A completion takes the
+       latest of these writes of its index, else the macro's word.
      - bench ``test=completions``, case O1
    * - O2
      - A long multi-completion stream keeps one bank busy while two
        allocations to that bank arrive, and the one-entry buffer loses one.
      - high
-     - Allocations enter the bank's write queue on the edge they arrive.
-       The merge issues to a bank only while its queue and reads in flight
-       stay at most 8, so the queue never exceeds 10.
+     - Allocations enter the bank's 3-entry allocation queue on the edge
+       they arrive, and the scheduler lets at most three be on their way to
+       a bank, so the queue never overflows.
      - bench ``test=tags``, case O2
    * - O3
      - A credit burst lets sixteen posted writes be picked at one per cycle
@@ -55,9 +56,11 @@ by the bench when it runs) or the flow run that covers the fault.
      - Whole-row payload allocation gives 32 bytes per cycle and 0.5 picks
        per cycle for 64-byte TLPs.
      - medium
-     - Two 512-bit halves with 64-byte granules, each read or written once
-       a cycle.
-     - bench ``test=workload`` figures
+     - Two 512-bit halves with 64-byte granules. In each cycle one half is
+       read and the other written, and claims stay within 64 granules so
+       that both halves have room for the write.
+     - bench ``test=workload`` figures, with the stall windows of mixed
+       sizes and of 48-DW TLPs
    * - L1
      - A read waits on NP credits while posted picks wrap its 3-bit snapshot
        count, so it waits for ever.
@@ -142,7 +145,7 @@ by the bench when it runs) or the flow run that covers the fault.
      - high
      - Between the beats the pending queue's ready bit depends only on the
        ingress register.
-     - bench ``test=config``, case R2
+     - bench ``test=backpressure``, case R2
    * - R3
      - Small TLPs starve a 256-byte TLP of partner credits for ever.
      - high
