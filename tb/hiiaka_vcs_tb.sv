@@ -1453,15 +1453,30 @@ module hiiaka_vcs_tb;
   endtask
 
   // Keeps the traffic queues full through a 100-cycle link stall and
-  // measures the 3,000 cycles from 300 cycles after it. The occupancy counts
-  // the granules of TLPs taken and not yet sent, so it also holds those still
-  // in the ingress register and those read into the packer, a few granules in
-  // all. A window whose mean stays at 72 or below may not have held the buffer
-  // over half full, and fails. Each TLP goes to a random ready queue, since
-  // the rotation's fixed order hides most of the loss.
+  // measures the 3,000 cycles from 300 cycles after it. Each TLP goes to a
+  // random ready queue, since the rotation's fixed order hides most of the
+  // loss.
+  //
+  // The window counts only if the claim rule holds the ingress back. With k
+  // channels loaded past their reserves, the rule lets a queue be ready while
+  // at most 44 + 4k granules are claimed. A take of n then lifts the claims
+  // to 43 + 4k + n, as a granule is released on the same edge, and one read
+  // per edge brings them down again. The claims then average 44 + 4k + d,
+  // where d is the mean number of granules that follow a granule in its TLP.
+  // The occupancy here runs from a TLP's first beat to its last DW on
+  // lnk_flit, so it also holds the granules already read. A claim ends on the
+  // edge that loads the reorder buffer, 4 edges before the earliest lnk_flit
+  // transfer, and each granule also waits for the later ones of its TLP,
+  // which adds 4 + d. A lower mean than 48 + 4k + 2d means that entries or
+  // traffic held the ingress back.
   task automatic run_stall_window(string phase, output real bytes_in, output real bytes_out);
     real pick_rate;
     real occupancy_mean;
+    real occupancy_floor;
+    real later_mean;
+    bit [3:0] loaded = 0;
+    longint granules = 0;
+    longint later = 0;
     longint from_edge, to_edge;
     granules_held = 0;
     occupancy_peak = 0;
@@ -1487,12 +1502,23 @@ module hiiaka_vcs_tb;
     traffic_mode = TRAFFIC_NONE;
     traffic_relaxed = 0;
     traffic_granule_mix = 0;
+
+    // bound of the loaded channels
+    foreach (traffic_queues[i]) loaded[traffic_queues[i] % 4] = 1;
+    foreach (window_take_edge[i])
+      if (window_take_edge[i] >= from_edge && window_take_edge[i] < to_edge) begin
+        int n = (window_take_bytes[i] + 63) / 64;
+        granules += n;
+        later += n * (n - 1) / 2;
+      end
+    later_mean = granules > 0 ? real'(later) / real'(granules) : 0.0;
+    occupancy_floor = 48.0 + 4.0 * $countones(loaded) + 2.0 * later_mean;
     occupancy_mean = real'(occupancy_sum) / real'(occupancy_cycles);
-    $display("%s: granules taken and not yet sent over edges %0d to %0d, peak %0d, mean %0.1f, buffer 128",
-             phase, from_edge, to_edge, occupancy_peak, occupancy_mean);
-    if (occupancy_mean <= 72.0)
-      fail($sformatf("%s: mean occupancy %0.1f granules, the buffer was not held over half full", phase,
-                     occupancy_mean));
+    $display("%s: granules taken and not yet sent over edges %0d to %0d, peak %0d, mean %0.2f, floor %0.2f for %0d channels",
+             phase, from_edge, to_edge, occupancy_peak, occupancy_mean, occupancy_floor, $countones(loaded));
+    if (occupancy_mean < occupancy_floor)
+      fail($sformatf("%s: mean occupancy %0.2f granules, below %0.2f, so the claims were not held at their bound",
+                     phase, occupancy_mean, occupancy_floor));
     measure_window(phase, from_edge, to_edge, 1, 0, pick_rate, bytes_in, bytes_out);
   endtask
 
@@ -1503,10 +1529,8 @@ module hiiaka_vcs_tb;
     wait_cycles(8);
   endtask
 
-  // At 4 functions the 32 posted and completion entries hold too few granules
-  // of mixed sizes to bring the pool to its limit. The ingress would then wait
-  // for free entries, and its count would drift with the sizes queued, so the
-  // unordered writes (payload, no ordering wait) are added there.
+  // At 4 functions the unordered writes (payload, no ordering wait) are
+  // loaded as well, so the bound there takes three reserves.
   localparam bit [3:0] STALL_CHANNELS = FUNCTIONS > 4 ? 4'b0101 : 4'b1101;
 
   task automatic test_workload();
@@ -1580,9 +1604,9 @@ module hiiaka_vcs_tb;
     traffic_four_dw = 0;
     measure_window(names[3], from_edge, to_edge, 0, 1, rate[3], bytes_in[3], bytes_out[3]);
 
-    // Past a stall the backlog keeps more than half of the 128 granules in
-    // use, and every granule of a multi-granule TLP must still be written
-    // and read in a cycle of its own.
+    // Past a stall the backlog holds the claims at their bound, and every
+    // granule of a multi-granule TLP must still be written and read in a
+    // cycle of its own.
     start_case("writes and completions of 16 to 64 DW with RO after a 100-cycle link stall");
     use_queues(STALL_CHANNELS);
     traffic_granule_mix = 1;
