@@ -174,6 +174,60 @@ and met setup at SS after repair (+0.103 ps at ``packer_credit_return[1]``,
 -333.3 ps before repair at a payload write enable). t3 was stopped after
 placement, because the clean run of the same commit started then.
 
+Payload claims
+--------------
+
+After a link stall with TLPs of two to four granules, the block still lost
+reads. At full load a granule is read and another written in every cycle,
+so the write always goes to the half not read and nothing steers how the
+halves fill. With claims allowed up to the whole pool of 128, the backlog
+after a stall filled one half while the next granule of the packer's window
+lay in the other, and the read waited. A trace of the 48-DW case at
+``FUNCTIONS`` = 4 shows the free counts of the halves swinging further
+apart after each turnover of the backlog (12 and 13 free at edge 1300, 20
+and 5 at edge 2120) until one reaches 0 and reads stop for up to 8 cycles.
+Choosing the packer's read by the fuller half did not help, because in
+steady state the window holds one unread granule, and a scratch model of
+that rule lost more reads than the oldest-first rule.
+
+The repair (d7b41b7) keeps claims within 48 shared and 4 x 4 reserved
+granules, 64 in all. While a granule waits, at most 63 are in use, so each
+half has a free granule, and the packer's pass-over rule and the
+``half_free`` signals are gone. The testbench's workload got two windows
+after a 100-cycle stall, traffic to random ready queues, one of mixed
+16/32/48/64-DW TLPs and one of 48-DW TLPs, with a check that the backlog
+holds the claims at their bound; the backpressure run's R2 and P2 cases
+check the new claim counts.
+
+Local Verilator builds of the testbench, ``+test=workload``, seeds 1 to 4,
+payload bytes a cycle in / out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FUNCTIONS``
+     - mixed sizes, before (316d33c)
+     - 48 DW, before
+     - both windows, after (0e86710)
+   * - 4
+     - 64.00/64.00, 64.00/64.00, 62.55/62.38, 62.59/62.09
+     - 59.82/59.39, 60.52/60.00, 59.88/59.41, 60.82/60.51
+     - 64.00/64.00 on every seed
+   * - 6
+     - 62.91/62.68, 63.59/63.39, 64.00/64.00, 63.06/62.93
+     - 62.83/62.54, 62.27/61.88, 62.04/62.15, 60.67/60.26
+     - 64.00/64.00 on every seed
+   * - 8
+     - 61.97/61.64, 62.80/62.51, 61.31/61.01, 62.78/62.60
+     - 62.31/62.13, 62.19/61.77, 61.55/61.21, 64.00/63.98
+     - 64.00/64.00 on every seed
+
+Before the repair the mean occupancy counted at the ports was 113 to 126
+granules; after it, 64.3 at ``FUNCTIONS`` = 4 and 60.3 at 6 and 8, against
+floors of 62 and 58 for claims held at their bound. The other eleven bench
+tests pass on 0e86710 at ``FUNCTIONS`` = 4. The sign-off bench, coverage
+and mutation figures of this RTL are in Run 13 below.
+
 Early constraint check
 ----------------------
 
