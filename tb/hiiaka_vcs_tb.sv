@@ -86,7 +86,7 @@ module hiiaka_vcs_tb;
   wire apb_pready;
   wire apb_pslverr;
 
-  hiiaka_vcs #(.FUNCTIONS(FUNCTIONS)) dut (
+  hiiaka_vcs dut (
     .clk_core(clk_core), .clk_apb(clk_apb), .scan_clk(scan_clk),
     .rst_core_n(rst_core_n), .apb_presetn(apb_presetn),
     .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
