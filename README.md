@@ -20,21 +20,29 @@ review (`doc/design_review.rst`) and the Murphi models (`doc/models.rst`).
 
 ## Status
 
-**Not signed off; no release yet. The repaired RTL has no finished layout
-run: Run 12, the clean `make signoff` of 7616cb0, had reached its sign-off checks (placement, LVS, bench, crossings, structure, size and design passed by 14:20) and its verdict was not yet read
-when this was written (`runs/rtl_repairs.rst`).**
+**Not signed off; no release yet. The repaired RTL has no sign-off
+verdict: Run 13, the layout of the current RTL, was in its flow when this
+was written (below).**
 
-The RTL was repaired at five faults found at the block's ports, each with
-a testbench case that fails on the RTL before the repair (90b9479) and
-passes after it:
+The RTL was repaired at six faults found at the block's ports, each with
+a testbench case that fails on the RTL before the repair and passes after
+it (90b9479 before the first five, 316d33c before the sixth):
 
 | Fault | Repair | Test |
 | --- | --- | --- |
 | lone TLPs of two or four granules took 8 cycles from pick to flit | the packer reads the oldest granule of its window from either payload half and the ingress writes the other half (5b10e6a); no phase register | `test=latency`: pick to flit of lone TLPs of 1 to 4 granules, at most 7 |
 | after a link stall the block stayed at 0.82 to 0.93 TLPs a cycle | the same | `test=workload`, window with a 100-cycle `lnk_flit_ready` stall |
+| after a link stall, TLPs of two to four granules fell as low as 59.4 bytes a cycle in and out | granule claims stay within 64, one payload half, so both halves have room for the write while the packer reads either (d7b41b7); the packer no longer passes over granules | `test=workload`, windows of mixed 16 to 64-DW TLPs and of 48-DW TLPs after a 100-cycle stall, traffic to random ready queues, with the claims held at their bound; `test=backpressure`, cases R2 and P2 for the claim counts |
 | tagged reads sustained 0.64 picks a cycle once their completions came back | tracker banks read first; allocations wait in a 3-entry queue per bank, completions that end their requests leave free marks (8 per bank), and the rare partial completion's word is held in the merge (5 words for all banks), with forwarding of the latest write (8f42777) | `test=workload`, window of reads with completions 20 to 60 cycles later |
 | an APB reset made a request edge that the core took for a handshake | the core watches the registered APB reset, one clk_apb cycle ahead of the requests' clear, and takes each request one register later (82f786f, 6825782, c87fcfb) | `test=reset_apb`: resets at clk_core 9.4 and 8.0 ns, core reset inside an APB reset, power-up with clk_apb stopped |
 | `STATUS.image_current` read 1 right after a weight write | compared with the registers as they are (82f786f) | `test=config`: STATUS read right behind a weight write |
+
+The payload repair uses 64 of the 128 granules. At full load one half is
+read and the other written in every cycle, so nothing steers how the halves
+fill; with claims up to the whole pool, a backlog filled one half while the
+packer's next granule lay in the other. Reading from the fuller half does
+not help, because the window holds one unread granule at full rate
+(`runs/rtl_repairs.rst`, Payload claims).
 
 The tracker's first repair (23577e4) let every write wait in a 10-entry
 queue per bank. It met the throughput but cost about 12,000 cells and put
