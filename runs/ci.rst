@@ -190,3 +190,13 @@ The tracker banks' write queues raised the starting utilization of the
 fixed outline (``runs/rtl_repairs.rst``). The mutation check was again the
 longest step (1,864 s), then coverage (1,218 s) and the bench (1,118 s),
 slower than before on a loaded machine; the 20-minute aim is missed here.
+
+A local ``make ci`` of 616f31e (the payload claim repair, d7b41b7, with
+its bench cases) passed 17 of 17 in 1,388 s while Run 13's synthesis,
+floorplan and placement (8 threads) shared the machine: bench 17 of 17 in
+965 s (1.0 picks a cycle and 64 bytes a cycle in and out as the least of
+the workload's windows, 7 cycles pick to flit, 5 for a completion),
+coverage 996 of 996 lines and 423 of 423 branches (1,022 s), mutants 29 of
+30 with 1 set aside and 19 of 20 control (1,386 s, the longest step),
+floorplan utilization 55.4%. The 20-minute aim is missed by 188 s on this
+loaded run.

@@ -53,16 +53,12 @@ removes the synthesis buffers before it measures the starting utilization,
 as the reference flow does before timing-driven placement. Together they
 give 55.5%; the design change alone gives 56.8% (`runs/rtl_repairs.rst`).
 
-A local `make ci` of 11fc379 (the landing test, `runs/ci.rst`) passed all
-17 steps in 38 min 23 s on a loaded machine: bench 17 of 17 (1.0 picks a
-cycle and 64 bytes in and out as the minimum over four windows, 7 cycles
-pick to flit, 5 for a completion), coverage, mutants, the reset check,
-early constraints, the floorplan and chain checks (utilization 55.5%),
-scan flush and the lockstep comparison.
-
-Trial t3 (8f42777's RTL and flow, in `build/` only) met setup at SS after
-placement repair (+0.103 ps, -333.3 ps before repair at a payload write
-enable). Run 12's placement repeated it exactly.
+A local `make ci` of 616f31e (the landing test, `runs/ci.rst`) passed all
+17 steps in 1,388 s on a loaded machine: bench 17 of 17 (1.0 picks a cycle
+and 64 bytes in and out as the least of the workload's six windows, 7
+cycles pick to flit, 5 for a completion), coverage, mutants, the reset
+check, early constraints, the floorplan and chain checks (utilization
+55.4%), scan flush and the lockstep comparison.
 
 The last whole sign-off run is still Run 10, a clean `make signoff
 SIGNOFF_ARGS=--record` of 586d47a, the RTL before these repairs
@@ -84,7 +80,7 @@ against Run 11's -57.7 ps (`runs/closure.rst`).
 
 The first rows (bench, coverage, mutants, models, cells, utilization) come
 from the repaired RTL, each from the run the row names; "the landing test
-of 11fc379" is a local `make ci` of that commit (`runs/ci.rst`). Every layout
+of 616f31e" is a local `make ci` of that commit (`runs/ci.rst`). Every layout
 and sign-off figure below them comes from Run 10's sign-off run (`signoff
 run signoff/hiiaka_vcs.toml -j 12 --record`, clean build of 586d47a, the
 RTL before the repairs) or, where the row says so, from its own checks
@@ -93,13 +89,13 @@ the repaired RTL has a whole run of its own.
 
 | Target | Specification | Measured | Met |
 | --- | --- | --- | --- |
-| picks per cycle, sustained workload | at least 1.0 | 1.0, the least of four windows: mixed, posted, after a 100-cycle link stall, tagged reads with completions (bench `test=workload`, landing test of 11fc379) | yes |
-| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes (same) | yes |
+| picks per cycle, sustained workload | at least 1.0 | 1.0, the least of six windows: mixed, posted, one-granule TLPs after a 100-cycle link stall, tagged reads with completions, mixed 16 to 64-DW and 48-DW TLPs after a stall (bench `test=workload`, landing test of 616f31e) | yes |
+| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes, the least of the windows with payload (same) | yes |
 | pick to south edge, uncontended | at most 7 cycles | 7, the most over lone TLPs of 1 to 4 granules (bench `test=latency`, same) | yes |
 | completion south to north | at most 6 cycles | 5 (same) | yes |
-| bench coverage | 90% of lines and branches | 100% of lines (1,000) and branches (423), no exclusion (`signoff run --only coverage` on the bench of 11fc379) | yes |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (1 set aside), 19 of 20 (landing test of 11fc379); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
-| Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s (`make model` at 7150210); pick_order 646 s at 2 threads on a shared machine since three allocations may be on their way (27,331,840 states, no error), not remeasured at 4 threads | **not shown** | |
+| bench coverage | 90% of lines and branches | 100% of lines (996) and branches (423), no exclusion (landing test of 616f31e) | yes |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (landing test of 616f31e); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
+| Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s (`make model` at 7150210); pick_order 646 s at 2 threads on a shared machine since three allocations may be on their way (27,331,840 states, no error), not remeasured at 4 threads | **not shown** |
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
 | RTL match of the final netlist | proved equal | 1,131 of 1,131 outputs; 179 of 16,029 registers and 135 of 1,532 macro inputs differ (merged bank resets, see above) | **no** |
 | netlist equivalence, synthesis to final | proved equal | every output, register and macro input | yes |
@@ -114,7 +110,7 @@ the repaired RTL has a whole run of its own.
 | clock skew across regions | at most 80 ps | 64.2 ps at SS, 53.5 ps at FF (same) | yes |
 | clk_core flops behind a region gate | at least 85% | 90.7% of 15,787 (same) | yes |
 | SLVT share | at most 32% of cells | 3.7% of 113,184 (own check) | yes |
-| utilization | 54% at the start | 55.5% at the floorplan, after the synthesis buffers are removed (landing test of 11fc379; 56.8% with them, trial t3); Run 10 54.5% at the floorplan with them and 55.3% routed without tap and fill (own check) | yes |
+| utilization | 54% at the start | 55.4% at the floorplan, after the synthesis buffers are removed (landing test of 616f31e); Run 10 54.5% at the floorplan with them and 55.3% routed without tap and fill (own check) | yes |
 | cells | about 50,000 | 107,306 synthesized at 8f42777 (6,396 of them buffers and ties, which the floorplan removes); Run 10 99,758 synthesized (93,724 without buffers and ties, at most 150,000 in the limits), 113,184 routed | **no**, see below |
 | scan chains | about 16 of at most 700 flops | 16, the longest 1,052 flops; 16 of 16 flushed on the routed netlist (own check) | chain length **no** |
 | global-route overflow | none before detailed routing | 0 | yes |
