@@ -33,8 +33,8 @@ specification lists for the scheduler:
    * - ordering bypass for the posted TLP picked in the cycle before
      - ``pick_order.m``
 
-The run times below were measured with ``make -C model/murphi`` on the
-working tree of 20 December 2026, 4 threads. Compiling the generated C takes
+The run times below were measured with ``make model`` at 616f31e, 4
+threads, beside an 8-thread layout run on the 15-core machine. Compiling the generated C takes
 up to 4 minutes more and is not counted.
 
 Ordering model
@@ -83,7 +83,7 @@ The model checks:
    * - states
      - 2,466,851
    * - run time
-     - 41 s
+     - 35 s
 
 What is left out:
 
@@ -145,7 +145,7 @@ A partner model tracks the credits of the TLPs it has taken since its last
    * - states
      - 10,177,752
    * - run time
-     - 81 s
+     - 76 s
 
 The model checks:
 
@@ -219,7 +219,7 @@ arrived before it and have not been granted.
    * - states
      - 27,331,840
    * - run time
-     - 646 s, at 2 threads on a shared machine
+     - 192 s
 
 The model checks:
 

@@ -95,7 +95,7 @@ the repaired RTL has a whole run of its own.
 | completion south to north | at most 6 cycles | 5 (same) | yes |
 | bench coverage | 90% of lines and branches | 100% of lines (996) and branches (423), no exclusion (landing test of 616f31e) | yes |
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (landing test of 616f31e); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
-| Murphi models | each within 5 minutes without error | ordering 41 s, pick_credits 81 s (`make model` at 7150210); pick_order 646 s at 2 threads on a shared machine since three allocations may be on their way (27,331,840 states, no error), not remeasured at 4 threads | **not shown** |
+| Murphi models | each within 5 minutes without error | ordering 35 s, pick_credits 76 s, pick_order 192 s (27,331,840 states), no error, 4 threads (`make model` at 616f31e) | yes |
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
 | RTL match of the final netlist | proved equal | 1,131 of 1,131 outputs; 179 of 16,029 registers and 135 of 1,532 macro inputs differ (merged bank resets, see above) | **no** |
 | netlist equivalence, synthesis to final | proved equal | every output, register and macro input | yes |
