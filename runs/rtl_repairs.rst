@@ -290,3 +290,23 @@ before.
 
 Not run: detailed routing, the ECO stage and sign-off of either trial, the
 own checks, and gate-level simulation of the repaired RTL.
+
+Layout runs of the repaired RTL
+-------------------------------
+
+Run 12 was a clean ``make signoff SIGNOFF_ARGS=--record`` of 7616cb0, the
+first five repairs without the payload claim bound. Its global route stood
+at -16.7 ps on 18 endpoints at SS (worst ``fab_tx_ready[12]``) after its
+first repair round, and its ECO stage ended at +6.2 ps at SS with no
+failing endpoint. Of its sign-off checks, size, design, structure,
+crossings, bench, placement, lvs and grid had passed when it was stopped
+before its verdict, since the claim repair (d7b41b7) had changed the RTL.
+Its figures stand for no target.
+
+Run 13 was the flow of d7b41b7 (``make gds layout-image`` in a tree of its
+own): 107,070 synthesized cells, floorplan utilization 55.4%, SS setup
++1.7 ps after placement and +2.0 ps after the clock tree (-122.6 ps before
+its repair), and -13.4 ps on 9 endpoints after global route
+(``packer_credit_return[1]``, payload address pins, ``fab_tx_ready``) with
+no overflow and FF hold +3.0 ps. It was lost in detailed routing, with the
+machine that ran it, before its ECO stage and sign-off.
