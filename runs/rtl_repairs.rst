@@ -1,13 +1,14 @@
 RTL repairs: payload halves, tracker writes, APB reset
 =======================================================
 
-Five faults were found at the block's ports, and the RTL was repaired at
+Six faults were found at the block's ports, and the RTL was repaired at
 each cause. The testbench got a case for each, written from the
-specification, that fails on the RTL before the repairs (90b9479) and
-passes after them. None of the runs below is a sign-off run of a layout:
-they are the sign-off bench, coverage and mutation checks, an early
-constraint check, and layout trials in ``build/`` that stop at placement,
-the clock tree or global route.
+specification, that fails on the RTL before the repairs (90b9479 for the
+first five, 316d33c for the payload claims) and passes after them. The
+runs below are the sign-off bench, coverage and mutation checks, an early
+constraint check, layout trials in ``build/`` that stop at placement, the
+clock tree or global route, and the whole layout runs of the repaired RTL
+(last section).
 
 Cause and repair
 ----------------
