@@ -311,3 +311,60 @@ its repair), and -13.4 ps on 9 endpoints after global route
 (``packer_credit_return[1]``, payload address pins, ``fab_tx_ready``) with
 no overflow and FF hold +3.0 ps. It was lost in detailed routing, with the
 machine that ran it, before its ECO stage and sign-off.
+
+Run 14 is a clean ``make signoff SIGNOFF_ARGS=--record`` of 616f31e,
+whose RTL, flow and constraints are those of d7b41b7, on an idle 15-core
+machine beside a local ``make ci`` and ``make model``. Its stages repeated
+Run 13's figures exactly up to global route, and the flow took 2 h 23 min
+to the layout picture (``runs/run14_routed.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup, functional
+     - FF hold, functional
+     - Other
+   * - synthesis
+     -
+     -
+     - 107,070 cells
+   * - floorplan
+     -
+     -
+     - 55.4% of the core, cells and macros, buffers removed
+   * - placement
+     - +1.7 ps
+     - -9.1 ps on 84 endpoints, ideal clocks, not repaired before the tree
+     - 20 slew pins
+   * - clock tree
+     - +2.0 ps
+     - +5.5 ps
+     - no slew or capacitance miss
+   * - global route
+     - -13.4 ps on 9 endpoints (``packer_credit_return[1]``, a payload
+       address pin, seven ``fab_tx_ready`` bits)
+     - +3.0 ps
+     - overflow 0
+   * - detailed route, extracted
+     - +1.2 ps (``u_flit_packer.chunk_data[313]``)
+     - +3.1 ps
+     - 0 markers after its last iteration, 41 min at 12 threads
+   * - ECO stage
+     - +10.6 ps
+     - +5.3 ps, shift mode +5.3 ps
+     - 0 router markers, no slew or capacitance miss
+   * - final
+     - +11.6 ps
+     - +5.3 ps
+     - 119,487 standard cells, 58.3% of the core without tap and fill
+
+The own checks of the same build (``build/own_checks.log``) passed all 10:
+floorplan and chains (16 chains of 202 to 1,108 flops, every scan flop on
+one), scan flush of 16 of 16 chains on the routed netlist, the trunk
+reports after global route and routed (routed: insertion 325.4 ps at SS
+and 222.2 ps at FF, skew across the regions 58.0 and 46.4 ps, 89.8% of
+16,626 ``clk_core`` flops behind a region gate), SLVT 2.9% of 119,487
+cells, utilization 55.4% at the floorplan and 58.3% routed, the four-state
+reset check on the RTL and on the synthesized netlist, and the lockstep
+comparison with its self-test.
