@@ -164,11 +164,23 @@ Known weaknesses:
 - The scan-mode case S2 (`test=reset_apb`) rests on the specification's
   read edges of a lone TLP and on flops capturing on `scan_clk` with
   `scan_en` 0; the documents promise no flop state across `scan_mode`.
+- The payload pool uses 64 of its 128 granules: claims stay within 48
+  shared and 4 x 4 reserved granules, the bound that keeps a free granule
+  in each half while one waits. A bound nearer 128 would need a write rule
+  that steers the halves at full load, which the design does not have.
+- The workload's stall windows check that the backlog holds the claims at
+  their bound (mean occupancy at the ports at least 48 + 4k + 2d); the
+  margin is about 2.3 granules at `FUNCTIONS` = 4. The backpressure case
+  P2 checks that claims are held at 64 granules, but not a claim that ends
+  early, and case R2's one-granule count is the same under a shared pool
+  of 112 or 48 granules (only the ready vector differs).
 - Completions can bunch in one tracker bank. A Python model of the bank
   conflicts gives 0.998 of the full completion rate with 8 free marks per
   bank; in the bench's tagged window the tags in use stay at 50 (peak 55),
   so no pick is lost there, but a longer window was not run.
-- The sign-off bench builds `FUNCTIONS` = 4 only. A private build at 8
+- The sign-off bench builds `FUNCTIONS` = 4 only; the payload claim
+  figures at 6 and 8 come from private builds (`runs/rtl_repairs.rst`,
+  Payload claims). A private build at 8
   passes all 12 runs since the credits case waits a whole turn of the
   queues for the credit hold (bf1169d); at 6 every run failed, and the cause
   was a Verilator fault in the model's array of queue lists at a size that is not a power of two; the lists are now sized for 8 functions and a private build at 6 passes all 12 runs.
@@ -182,17 +194,15 @@ Known weaknesses:
   endpoint, and are judged only by the check session after the route.
 - The `fab_tx_ready` path is about 45 logic levels after the register
   `granule_release_valid`. Placement decides whether it meets 1.25 ns at
-  SS: in Run 10 it met with 1.1 ps to spare at global route, and in Run 11
-  it failed by 57.7 ps there.
-- Run 10's shift-hold and grt-shift stages ran before 34e740a, so they
-  timed only the ungated registers in shift mode. Run 11 is the first
-  clean build whose stages time them all: 309 shift-mode hold buffers, and
-  no ECO cell for shift mode.
+  SS: in Run 14 it stood at -13.4 ps at global route together with
+  `packer_credit_return[1]` and a payload address pin, +1.2 ps once routed
+  and extracted (worst then in the packer's chunk register), and +11.6 ps
+  after the ECO stage.
 - The payload macros' clock pins hang at the end of long leaf nets; the
-  clock-tree stage puts a buffer beside each. Run 10 meets hold everywhere
-  with it, but by 6.0 ps at most in functional mode at FF and 3.7 ps in
-  shift mode, so a parent's flat timing (4 to 6 ps worse than the block
-  alone, by the sign-off tool's notes) may find misses.
+  clock-tree stage puts a buffer beside each. Hold is met with little to
+  spare at FF (5.3 ps in both modes at the end of Run 14's flow), so a
+  parent's flat timing (4 to 6 ps worse than the block alone, by the
+  sign-off tool's notes) may find misses.
 - Shift-mode hold takes many buffers: the APB branch of scan_clk is padded
   to clock the APB sinks with the core sinks at SS, but at FF the APB tree
   still clocks early, and scan-in hops within the core trees need the 20 ps
