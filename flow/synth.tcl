@@ -45,6 +45,12 @@ hierarchy -check -top $top
 # the same word (it cut reset_tb to one flop that reset all four tracker
 # banks), so every register is split to bits first.
 yosys proc
+# Register arrays (the tracker banks' free-mark indices) are mapped to flops
+# here, word by word. Left to the generic synthesis, memory_share merges
+# adjacent words into wider ones (eight 8-bit mark_index words became two
+# 32-bit words), so the flops are named after words that the RTL doesn't
+# have and the RTL-match proof pairs them with the wrong registers.
+memory -nowiden
 simplemap {t:$*dff*}
 setattr -set keep 1 {t:$_*DFF*}
 
