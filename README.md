@@ -11,7 +11,7 @@ flat block, `hiiaka_vcs`, in ASAP7 at 1.25 ns (SS, 0.63 V, 100 C), with ten
 SRAM macros, 16,823 flops (to be scan flops on 16 chains), and a die of
 435.40 x 90.72 um.
 
-![Routed block, M2 to M7 (Run 10, clean build of 586d47a, the RTL before the repairs below)](runs/run10_routed.png)
+![Routed block, M2 to M7 (Run 14, clean build of 616f31e)](runs/run14_routed.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), integration notes
@@ -20,9 +20,10 @@ review (`doc/design_review.rst`) and the Murphi models (`doc/models.rst`).
 
 ## Status
 
-**Not signed off; no release yet. The repaired RTL has no sign-off
-verdict: Run 13, the layout of the current RTL, was in its flow when this
-was written (below).**
+**Not signed off; no release yet. Run 14, the clean `make signoff
+SIGNOFF_ARGS=--record` of 616f31e (the current RTL), ended SIGNOFF FAIL:
+every layout and timing check passed, and the RTL match failed (below).
+Its synthesis cause is mended in e7a93e4, which has no layout run yet.**
 
 The RTL was repaired at six faults found at the block's ports, each with
 a testbench case that fails on the RTL before the repair and passes after
@@ -60,32 +61,31 @@ cycles pick to flit, 5 for a completion), coverage, mutants, the reset
 check, early constraints, the floorplan and chain checks (utilization
 55.4%), scan flush and the lockstep comparison.
 
-The last whole sign-off run is still Run 10, a clean `make signoff
-SIGNOFF_ARGS=--record` of 586d47a, the RTL before these repairs
-(`runs/closure.rst`). It ended **SIGNOFF FAIL** with 26 checks passing;
-`rtl` (merged bank resets) and `slack` (setup -4.145 ps at SS) failed, and
-both were mended before Run 11. Run 11, the clean `make signoff` of
-bd85623, reached its ECO stage with setup -1.7 ps at SS on 8
-`fab_tx_ready` endpoints (`signoff/pending`) and its first ten sign-off
-checks passed; its verdict was never read, because the machine that ran it
-was replaced and its build folder went with it.
-
-For that `fab_tx_ready` path, placement now pulls registers whose D side
-has far more slack than their Q side toward their loads (`flow/place.tcl`,
-344a3ea). On the RTL of Run 11 it moved `granule_release_valid` 62.8 um
-toward its loads, and global route then stood at -12.8 ps on 17 endpoints
-against Run 11's -57.7 ps (`runs/closure.rst`).
+Run 14's sign-off run (`runs/rtl_repairs.rst`, Layout runs) passed 26
+checks and failed two. `slack` passed all 36 timing items (setup +11.6 ps
+at SS) and failed only on the pending row for SS setup, which no longer
+covered a miss; the row is gone in 661b0c4, and a second sign-off run of
+the same layout at that commit (Run 14b) was running when this was
+written. `rtl`, the match of the final netlist with the RTL, failed on
+186 of 16,863 registers and 36 of 1,532 macro inputs: synthesis had
+merged the eight 8-bit `mark_index` words of each tracker bank into two
+32-bit words, so those flops carry names of words that the RTL doesn't
+have, and the match pairs them wrongly; the rest of the list lies behind
+them (the banks' pending words, the SRAM addresses, and the header store's
+clock gates). The synthesis-to-final equivalence and the gate-level bench
+passed on the same netlists. Synthesis now maps register arrays word by
+word (`flow/synth.tcl`, e7a93e4), and the netlist names all 64 flops of
+each bank as the RTL does; the RTL match of that netlist needs a new
+layout run.
 
 ### Targets
 
-The first rows (bench, coverage, mutants, models, cells, utilization) come
-from the repaired RTL, each from the run the row names; "the landing test
-of 616f31e" is a local `make ci` of that commit (`runs/ci.rst`). Every layout
-and sign-off figure below them comes from Run 10's sign-off run (`signoff
-run signoff/hiiaka_vcs.toml -j 12 --record`, clean build of 586d47a, the
-RTL before the repairs) or, where the row says so, from its own checks
-(`build/own_checks.log` of the same build) or another run. They stand until
-the repaired RTL has a whole run of its own.
+The first rows (bench, coverage, mutants, models) come from the current
+RTL, each from the run the row names; "the landing test of 616f31e" is a
+local `make ci` of that commit (`runs/ci.rst`). Every layout and sign-off
+figure below them comes from Run 14's sign-off run (`make signoff
+SIGNOFF_ARGS=--record`, clean build of 616f31e) or, where the row says so,
+from its own checks (`build/own_checks.log` of the same build).
 
 | Target | Specification | Measured | Met |
 | --- | --- | --- | --- |
@@ -97,26 +97,26 @@ the repaired RTL has a whole run of its own.
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (landing test of 616f31e); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
 | Murphi models | each within 5 minutes without error | ordering 35 s, pick_credits 76 s, pick_order 192 s (27,331,840 states), no error, 4 threads (`make model` at 616f31e) | yes |
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
-| RTL match of the final netlist | proved equal | 1,131 of 1,131 outputs; 179 of 16,029 registers and 135 of 1,532 macro inputs differ (merged bank resets, see above) | **no** |
-| netlist equivalence, synthesis to final | proved equal | every output, register and macro input | yes |
-| setup, 1.25 ns, both modes | slack at least 0 | -4.145 ps at SS in functional mode (2 endpoints); +163.5 ps at TT, +227.6 ps at FF; shift mode +1.14 ns | **no** |
-| hold at SS, TT and FF, both modes | slack at least 0 | worst +3.7 ps (shift mode, FF); functional +6.0 ps at FF, +14.2 at TT, +29.9 at SS | yes |
-| slew and capacitance | none over | 0 pins over; worst slew 319.1 ps against 320 at SS, capacitance 19.2 fF against 23.04 | yes |
-| clock slew | at most 60 ps at TT | 46.7 ps | yes |
-| clock port skew | at most 62.5 ps | 33.8 ps at SS, 27.0 at TT, 23.4 at FF | yes |
-| static IR drop | at most 2% per rail | 0.98% on VDD (6.9 mV), 0.87% on VSS | yes |
-| power | no budget; reported | 80.4 mW on the workload at TT (37.0 mW in the macros, 10.9 mW clock) | - |
-| clk_core insertion delay | at most 350 ps | 326.0 ps at SS, 225.3 ps at FF (own trunk report, routed) | yes |
-| clock skew across regions | at most 80 ps | 64.2 ps at SS, 53.5 ps at FF (same) | yes |
-| clk_core flops behind a region gate | at least 85% | 90.7% of 15,787 (same) | yes |
-| SLVT share | at most 32% of cells | 3.7% of 113,184 (own check) | yes |
-| utilization | 54% at the start | 55.4% at the floorplan, after the synthesis buffers are removed (landing test of 616f31e); Run 10 54.5% at the floorplan with them and 55.3% routed without tap and fill (own check) | yes |
-| cells | about 50,000 | 107,306 synthesized at 8f42777 (6,396 of them buffers and ties, which the floorplan removes); Run 10 99,758 synthesized (93,724 without buffers and ties, at most 150,000 in the limits), 113,184 routed | **no**, see below |
-| scan chains | about 16 of at most 700 flops | 16, the longest 1,052 flops; 16 of 16 flushed on the routed netlist (own check) | chain length **no** |
+| RTL match of the final netlist | proved equal | 186 of 16,863 registers and 36 of 1,532 macro inputs differ or stay unproved, behind the tracker banks' merged `mark_index` words (see above; synthesis mended in e7a93e4, not laid out) | **no** |
+| netlist equivalence, synthesis to final | proved equal | 1,131 outputs, 16,833 registers and 1,532 macro inputs | yes |
+| setup, 1.25 ns, both modes | slack at least 0 | +11.6 ps at SS in functional mode (`packer_credit_return[1]`); +144.4 ps at TT, +208.4 ps at FF; shift mode +1.13 ns | yes |
+| hold at SS, TT and FF, both modes | slack at least 0 | worst +1.9 ps (shift mode, SS, a scan input); functional +4.8 ps at FF, +14.9 at TT, +29.0 at SS | yes |
+| slew and capacitance | none over | 0 pins over; worst slew 317.4 ps against 320 at FF, capacitance 17.9 fF against 23.04 | yes |
+| clock slew | at most 60 ps at TT | 37.2 ps | yes |
+| clock port skew | at most 62.5 ps | 17.2 ps at SS, 15.2 at TT, 15.1 at FF | yes |
+| static IR drop | at most 2% per rail | 1.01% on VDD (7.05 mV), 0.89% on VSS | yes |
+| power | no budget; reported | 80.66 mW on the workload at TT | - |
+| clk_core insertion delay | at most 350 ps | 325.4 ps at SS, 222.2 ps at FF (own trunk report, routed) | yes |
+| clock skew across regions | at most 80 ps | 58.0 ps at SS, 46.4 ps at FF (same) | yes |
+| clk_core flops behind a region gate | at least 85% | 89.8% of 16,626 (same) | yes |
+| SLVT share | at most 32% of cells | 2.9% of 119,487 (own check) | yes |
+| utilization | 54% at the start | 55.4% at the floorplan, after the synthesis buffers are removed; 58.3% routed without tap and fill (own check) | yes |
+| cells | about 50,000 | 107,070 synthesized (100,630 without buffers and ties, at most 150,000 in the limits), 119,487 routed | **no**, see below |
+| scan chains | about 16 of at most 700 flops | 16, the longest 1,108 flops; 16 of 16 flushed on the routed netlist (own check) | chain length **no** |
 | global-route overflow | none before detailed routing | 0 | yes |
-| routing | no violation | sign-off routing 6 of 6, 0 opens and shorts; detailed route 0 markers after 6 iterations | yes |
+| routing | no violation | sign-off routing 6 of 6, 0 opens and shorts; detailed route and ECO route 0 markers | yes |
 | DRC, LVS | clean | DRC 0 (258 rules), LVS 7 of 7 | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl and slack fail, 26 checks pass | **no** |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl fails, and slack on a stale pending row alone (removed in 661b0c4); 26 checks pass | **no** |
 
 The planned size of 50,000 cells is missed by more than a factor of two even
 at the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
@@ -184,11 +184,11 @@ Known weaknesses:
   passes all 12 runs since the credits case waits a whole turn of the
   queues for the credit hold (bf1169d); at 6 every run failed, and the cause
   was a Verilator fault in the model's array of queue lists at a size that is not a power of two; the lists are now sized for 8 functions and a private build at 6 passes all 12 runs.
-- The ECO stage's route ends with markers in the router's own report (28
-  in Run 10, 12 on `flow_r9e`), and it stops once on a pin without access
-  (DRT-1231) before it routes that net again. The sign-off routing check,
-  which runs its checker afresh, passed on those results; the stage warns
-  and goes on rather than failing on them.
+- The ECO stage's route can end with markers in the router's own report
+  (28 in Run 10, none in Run 14), and it can stop on a pin without access
+  (DRT-1231) before it routes that net again. The stage warns and goes on
+  rather than failing on them; the sign-off routing check, which runs its
+  checker afresh, passed on Run 10's result.
 - The ECO stage's shift-mode delay cells are placed from a list made on
   the routed database before the functional changes, one cell per
   endpoint, and are judged only by the check session after the route.
