@@ -368,3 +368,82 @@ and 222.2 ps at FF, skew across the regions 58.0 and 46.4 ps, 89.8% of
 cells, utilization 55.4% at the floorplan and 58.3% routed, the four-state
 reset check on the RTL and on the synthesized netlist, and the lockstep
 comparison with its self-test.
+
+Run 14's sign-off run (``signoff run signoff/hiiaka_vcs.toml -D
+flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
+``make signoff``) started at the end of the flow and took 2 h 0 min, beside
+the own checks and, from its 52nd minute, the second sign-off run below.
+Its lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 35 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  placement    4 of 4 items passed, 1001 s
+   PASS  crossings    6 of 6 items passed, 1138 s
+   PASS  bench        17 of 17 items passed, 1170 s
+   PASS  coverage     3 of 3 items passed, 2118 s
+   PASS  lvs          7 of 7 items passed, 2491 s
+   PASS  gatesim      24 of 24 items passed, 2493 s
+   PASS  drc          3 of 3 items passed, 2630 s
+   PASS  mutants      2 of 2 items passed, 2729 s
+   PASS  power        4 of 4 items passed, 2823 s
+   PASS  grid         7 of 7 items passed, 2861 s
+   PASS  equiv        6 of 6 items passed, 2968 s
+   PASS  parasitics   3 of 3 items passed, 3047 s
+   PASS  electrical   13 of 13 items passed, 3048 s
+   FAIL  slack        36 of 37 items passed, 3052 s
+   PASS  corners      11 of 11 items passed, 3052 s
+   PASS  ir           2 of 2 items passed, 3111 s
+   PASS  macros       15 of 15 items passed, 4488 s
+   PASS  exceptions   3 of 3 items passed, 4671 s
+   PASS  clocks       13 of 13 items passed, 4671 s
+   PASS  constrained  19 of 19 items passed, 4672 s
+   PASS  sdc          24 of 24 items passed, 4675 s
+   PASS  routing      6 of 6 items passed, 5091 s
+   FAIL  rtl          4 of 6 items passed, 7208 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+           fail pending/setup/func/SS: nothing fails under the pending row hiiaka_vcs:slack:setup/func/SS: remove the row
+           fail registers (rtl): 186 of 16863 registers' next states differ from the RTL: g_tracker[0].u_tracker_bank.mark_index[1][0], ... and 181 more
+           fail macros (rtl): 36 of 1532 macro inputs differ from the RTL: u_header_store.low_half/rclk, ..., g_tracker[3].u_tracker_bank.u_sram.bank/addr_in[0] and 31 more
+   SIGNOFF FAIL hiiaka_vcs (not signed off): 26 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS was +11.58 ps (``u_flit_packer.consumed[1]`` to
+``packer_credit_return[1]``), so the pending row for it covered nothing and
+``slack`` failed on the row alone; 661b0c4 removes it. The worst hold was
++1.9 ps in shift mode at SS (``scan_in[15]`` to an APB status flop) and
++4.8 ps in functional mode at FF. Power was 80.66 mW at TT on the workload,
+IR drop 1.01% on VDD and 0.89% on VSS, clock port skew at most 17.2 ps.
+
+The RTL match failed where synthesis had built the tracker banks' free-mark
+indices. ``mark_index`` is an array of eight 8-bit words in each bank; the
+generic synthesis took it as a memory, and its port sharing merged
+adjacent words into two 32-bit words, so the netlist's
+``mark_index[1][0]`` holds the RTL's ``mark_index[4][0]`` and
+``mark_index[0][8]`` to ``[0][31]`` have no RTL partner (32 RTL and 57
+netlist registers unpaired; the netlist's others are scan lockups, packer
+select copies and a leaf clock gate that the flow adds). The rest of the
+list runs through the banks' pending words, the tracker SRAM addresses and
+the header store's clock pins. The same
+netlists passed the synthesis-to-final equivalence and 24 of 24 gate-level
+runs. e7a93e4 maps register arrays word by word before the generic
+synthesis (``memory -nowiden``); its netlist names ``mark_index[0..7][0..7]``
+in each bank, at 107,364 cells against 107,070. Whether the match then
+passes, including ``u_tag_allocator.stage_group`` and ``stage_in_group``,
+which it also listed as differing, needs the next layout run.
+
+Run 14b is a second sign-off run on Run 14's routed database, unchanged,
+at 661b0c4 (the same tree with the pending row removed), in a tree of its
+own with its ``build/flow`` linked to Run 14's. ``make handoff`` on Run
+14's build wrote every hand-off view and passed its arc checks at the
+three corners (18 of 18 each); the worst clock-to-output difference
+between a model and the block was 2.29 ps (``lnk_flit_data[0]`` at SS,
+within its wire's 10.70 ps), and the pin order equalled the committed one.
