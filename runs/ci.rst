@@ -200,3 +200,8 @@ coverage 996 of 996 lines and 423 of 423 branches (1,022 s), mutants 29 of
 30 with 1 set aside and 19 of 20 control (1,386 s, the longest step),
 floorplan utilization 55.4%. The 20-minute aim is missed by 188 s on this
 loaded run.
+
+A local ``make ci`` of e7a93e4 (synthesis maps register arrays word by
+word) passed 17 of 17 in 1,341 s beside Run 14b's sign-off run: synthesis
+150 s, floorplan utilization 55.5%, mutants again the longest step
+(1,341 s).
