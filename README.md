@@ -59,7 +59,8 @@ A local `make ci` of 616f31e (the landing test, `runs/ci.rst`) passed all
 and 64 bytes in and out as the least of the workload's six windows, 7
 cycles pick to flit, 5 for a completion), coverage, mutants, the reset
 check, early constraints, the floorplan and chain checks (utilization
-55.4%), scan flush and the lockstep comparison.
+55.4%), scan flush and the lockstep comparison. A local `make ci` of e7a93e4, with
+the synthesis repair below, passed 17 of 17 as well (utilization 55.5%).
 
 Run 14's sign-off run (`runs/rtl_repairs.rst`, Layout runs) passed 26
 checks and failed two. `slack` passed all 36 timing items (setup +11.6 ps
