@@ -442,7 +442,17 @@ which it also listed as differing, needs the next layout run.
 
 Run 14b is a second sign-off run on Run 14's routed database, unchanged,
 at 661b0c4 (the same tree with the pending row removed), in a tree of its
-own with its ``build/flow`` linked to Run 14's. ``make handoff`` on Run
+own with its ``build/flow`` linked to Run 14's. It ran ``signoff run
+signoff/hiiaka_vcs.toml -D flow=build/flow -j 12 --out
+build/signoff/hiiaka_vcs --record`` from 22:57 to 00:58 and ended::
+
+   PASS  slack        36 of 36 items passed, 2329 s
+   FAIL  rtl          4 of 6 items passed, 7074 s
+           fail registers: 186 of 16863 registers' next states differ from the RTL: g_tracker[0].u_tracker_bank.mark_index[1][0], ...
+           fail macros: 36 of 1532 macro inputs differ from the RTL: u_header_store.low_half/rclk, ...
+   SIGNOFF FAIL hiiaka_vcs (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 18 recorded figures equal Run 14's in ``runs/signoff.csv``. ``make handoff`` on Run
 14's build wrote every hand-off view and passed its arc checks at the
 three corners (18 of 18 each); the worst clock-to-output difference
 between a model and the block was 2.29 ps (``lnk_flit_data[0]`` at SS,

@@ -66,8 +66,8 @@ Run 14's sign-off run (`runs/rtl_repairs.rst`, Layout runs) passed 26
 checks and failed two. `slack` passed all 36 timing items (setup +11.6 ps
 at SS) and failed only on the pending row for SS setup, which no longer
 covered a miss; the row is gone in 661b0c4, and a second sign-off run of
-the same layout at that commit (Run 14b) was running when this was
-written. `rtl`, the match of the final netlist with the RTL, failed on
+the same layout at that commit (Run 14b) ended SIGNOFF FAIL with 27 checks
+passing and `rtl` alone failing, on the same list. `rtl`, the match of the final netlist with the RTL, failed on
 186 of 16,863 registers and 36 of 1,532 macro inputs: synthesis had
 merged the eight 8-bit `mark_index` words of each tracker bank into two
 32-bit words, so those flops carry names of words that the RTL doesn't
@@ -117,7 +117,7 @@ from its own checks (`build/own_checks.log` of the same build).
 | global-route overflow | none before detailed routing | 0 | yes |
 | routing | no violation | sign-off routing 6 of 6, 0 opens and shorts; detailed route and ECO route 0 markers | yes |
 | DRC, LVS | clean | DRC 0 (258 rules), LVS 7 of 7 | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl fails, and slack on a stale pending row alone (removed in 661b0c4); 26 checks pass | **no** |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl fails, and slack on a stale pending row alone; Run 14b, the same layout at 661b0c4 without the row: 27 checks pass, rtl fails | **no** |
 
 The planned size of 50,000 cells is missed by more than a factor of two even
 at the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
