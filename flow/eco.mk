@@ -24,9 +24,12 @@ ECO_SHIFT_SETUP_ROOM_PS ?= 60
 # (instance/pin, as the router names them, with each $ written $$).
 ECO_ROUTE_ATTEMPTS  ?= 5
 ECO_REROUTE_PINS    ?=
+# Rounds that route the nets named by router markers again (flow/eco.tcl,
+# marker repair).
+ECO_MARKER_ROUNDS   ?= 3
 
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_GUARD_PS ECO_SETUP_GUARD_PS
-export ECO_ROUNDS ECO_SLVT_SHARE_MAX ECO_SIZE_LIMIT ECO_INSERT_LIMIT ECO_ROUTE_ATTEMPTS ECO_REROUTE_PINS
+export ECO_ROUNDS ECO_SLVT_SHARE_MAX ECO_SIZE_LIMIT ECO_INSERT_LIMIT ECO_ROUTE_ATTEMPTS ECO_REROUTE_PINS ECO_MARKER_ROUNDS
 export ECO_SHIFT_HOLD_CELL ECO_SHIFT_SETUP_ROOM_PS
 
 .PHONY: eco
@@ -39,7 +42,7 @@ eco: $(FLOW_BUILD)/eco.odb
 # table of both.
 # The grt stage writes its guides beside its database, grt.guides. They
 # match the netlist, unlike those the detailed router leaves in route.odb.
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_markers.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call logged,eco_shift_list,ECO_CHECK=shift_list $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco,$(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call logged,eco_func_after,ECO_CHECK=func_after $(OPENROAD_RUN) flow/eco.tcl)

@@ -727,6 +727,35 @@ for {set attempt 1} {1} {incr attempt} {
     error "detailed route, attempt $attempt: $message"
   }
 }
+
+# MARKER REPAIR
+# On Run 15's routed database the ECO route ended with 54 markers (shorts
+# and end-of-line spacing between the rerouted nets and kept ones) that 30
+# iterations of the router did not clear: the kept wires are the router's
+# starting point, not its choice. Each round takes the wires off every
+# signal net that a marker names, kept ones too, and routes them again from
+# their guides with the rest in place. Clock nets keep their wires. The
+# router's report of each round is kept as eco.drc.N.rpt; eco.drc.rpt is
+# always the last route's.
+source flow/eco_markers.tcl
+set ::eco_clock_net_names [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set ::eco_clock_net_names [$net getName] 1
+}
+for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
+  set count [marker_count $reports/eco.drc.rpt]
+  if {!$count} break
+  set nets [marker_nets $reports/eco.drc.rpt]
+  if {![llength $nets]} {
+    puts "marker repair: $count markers name no signal net, left"
+    break
+  }
+  file copy -force $reports/eco.drc.rpt $reports/eco.drc.$round.rpt
+  puts "marker repair, round $round [now]: $count markers, [llength $nets] nets, [unroute_nets $nets] wires removed"
+  detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) \
+    -drc_report_iter_step 10 -verbose 1
+  puts "marker repair, round $round: [marker_count $reports/eco.drc.rpt] markers after"
+}
 foreach {net rule} $ruled_nets {
   $net setNonDefaultRule $rule
 }
