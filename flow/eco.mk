@@ -24,8 +24,8 @@ ECO_SHIFT_SETUP_ROOM_PS ?= 60
 # (instance/pin, as the router names them, with each $ written $$).
 ECO_ROUTE_ATTEMPTS  ?= 5
 ECO_REROUTE_PINS    ?=
-# Rounds that route the nets named by router markers again (flow/eco.tcl,
-# marker repair).
+# Rounds that route the nets named by router markers again, in a session
+# of their own after the ECO route (flow/eco.tcl, marker repair).
 ECO_MARKER_ROUNDS   ?= 3
 
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_GUARD_PS ECO_SETUP_GUARD_PS
@@ -37,14 +37,16 @@ export ECO_SHIFT_HOLD_CELL ECO_SHIFT_SETUP_ROOM_PS
 eco: $(FLOW_BUILD)/eco.odb
 
 # A first session lists the shift-mode endpoints short of hold on the
-# routed database. The main session writes eco.odb. The check sessions
-# after it time the result in functional and shift mode and print the
-# table of both.
+# routed database. The main session writes eco.odb, and the markers
+# session routes the nets of any router markers again and extracts it. The
+# check sessions after it time the result in functional and shift mode and
+# print the table of both.
 # The grt stage writes its guides beside its database, grt.guides. They
 # match the netlist, unlike those the detailed router leaves in route.odb.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_markers.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call logged,eco_shift_list,ECO_CHECK=shift_list $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco,$(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call logged,eco_markers,ECO_CHECK=markers $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call logged,eco_func_after,ECO_CHECK=func_after $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco_shift_before,ECO_CHECK=shift_before $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco_shift_after,ECO_CHECK=shift_after $(OPENROAD_RUN) flow/eco.tcl)

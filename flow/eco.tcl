@@ -76,6 +76,57 @@ proc save_figures {tag figures} {
   close $file
 }
 
+# EXTRACTION
+# Extraction orders every signal wire in place (odb::orderWires). On the
+# routed database of the clean build it rewrote all 119,356 wires, from
+# 13.75 million entries to 6.17 million, and dropped all 193,923 patches
+# the router had added. Each wire is therefore copied before extraction
+# and the copy is put back after, and the patch count is compared, so that
+# the database written later holds the routed wires.
+proc wire_census {} {
+  global block
+  set entries 0
+  set patches 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    incr entries [$wire length]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_RECT} {
+        incr patches
+      }
+    }
+  }
+  return [list $entries $patches]
+}
+
+proc extract_routed {tag} {
+  global block build
+  set census [wire_census]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/eco.$tag.spef
+  foreach {net copy} $copies {
+    $copy attach $net
+  }
+  set restored [wire_census]
+  puts "wires before extraction: [lindex $census 0] entries, [lindex $census 1] patches; restored: [lindex $restored 0], [lindex $restored 1]"
+  if {$restored ne $census} {
+    error "routed wires not restored after extraction"
+  }
+  read_spef $build/eco.$tag.spef
+}
+
 # CHECK SESSIONS
 # The repaired database is timed again in sessions of their own: the timer
 # keeps every constraint it has read, so shift mode cannot follow
@@ -109,6 +160,70 @@ if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "shift_list"} {
   close $file
   puts "shift-mode endpoints under the hold margin: [llength $ends]"
   tee -file $reports/eco.route.shift.timing.txt -quiet { report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 }
+  exit
+}
+
+# MARKER REPAIR
+# A session of its own on the ECO stage's database, which is then extracted
+# for the check sessions. On Run 15's routed database the ECO route ended
+# with 54 markers (shorts and end-of-line keep-outs between the rerouted
+# nets and kept ones) that 30 router iterations did not clear. Routing the
+# nets that the markers name again in the same session left 52 of 52 in
+# place; in a session that read the written database, the same 39 nets
+# routed again gave 0 markers after five iterations. Each round takes the
+# wires off every signal net that a marker names, kept ones too, and routes
+# them again from their guides with the rest in place, with the clock
+# spacing rule off as in the ECO route; clock nets keep their wires. The
+# router's report before each round is kept as eco.drc.N.rpt, and
+# eco.drc.rpt is always the last route's.
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "markers"} {
+  read_db $build/eco.odb
+  set ::clock_tree_built 1
+  set block [ord::get_db_block]
+  read_stage_sdc $::env(FUNC_SDC)
+  set_parasitics
+  source flow/eco_markers.tcl
+  set ::eco_clock_net_names [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set ::eco_clock_net_names [$net getName] 1
+  }
+  set ruled_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ruled_nets $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  set_thread_count $::env(ROUTE_THREADS)
+  set rounds 0
+  for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
+    set count [marker_count $reports/eco.drc.rpt]
+    if {!$count} break
+    set nets [marker_nets $reports/eco.drc.rpt]
+    if {![llength $nets]} {
+      puts "marker repair: $count markers name no signal net, left"
+      break
+    }
+    file copy -force $reports/eco.drc.rpt $reports/eco.drc.$round.rpt
+    puts "marker repair, round $round [now]: $count markers, [llength $nets] nets, [unroute_nets $nets] wires removed"
+    detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) \
+      -drc_report_iter_step 10 -verbose 1
+    puts "marker repair, round $round: [marker_count $reports/eco.drc.rpt] markers after"
+    incr rounds
+  }
+  foreach {net rule} $ruled_nets {
+    $net setNonDefaultRule $rule
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets after the marker repair"
+  }
+  set_thread_count $::env(FLOW_THREADS)
+  if {$rounds} {
+    write_db $build/eco.odb
+  }
+  puts "marker repair: $rounds rounds, [marker_count $reports/eco.drc.rpt] markers left"
+  extract_routed after
   exit
 }
 
@@ -193,57 +308,6 @@ set_parasitics
 set_repair_cells
 set block [ord::get_db_block]
 file delete $reports/eco.figures.txt
-
-# EXTRACTION
-# Extraction orders every signal wire in place (odb::orderWires). On the
-# routed database of the clean build it rewrote all 119,356 wires, from
-# 13.75 million entries to 6.17 million, and dropped all 193,923 patches
-# the router had added. Each wire is therefore copied before extraction
-# and the copy is put back after, and the patch count is compared, so that
-# the database written later holds the routed wires.
-proc wire_census {} {
-  global block
-  set entries 0
-  set patches 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    incr entries [$wire length]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_RECT} {
-        incr patches
-      }
-    }
-  }
-  return [list $entries $patches]
-}
-
-proc extract_routed {tag} {
-  global block build
-  set census [wire_census]
-  set copies {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend copies $net $copy
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/eco.$tag.spef
-  foreach {net copy} $copies {
-    $copy attach $net
-  }
-  set restored [wire_census]
-  puts "wires before extraction: [lindex $census 0] entries, [lindex $census 1] patches; restored: [lindex $restored 0], [lindex $restored 1]"
-  if {$restored ne $census} {
-    error "routed wires not restored after extraction"
-  }
-  read_spef $build/eco.$tag.spef
-}
 
 extract_routed before
 report_timing_summary eco.before
@@ -728,34 +792,6 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-# MARKER REPAIR
-# On Run 15's routed database the ECO route ended with 54 markers (shorts
-# and end-of-line spacing between the rerouted nets and kept ones) that 30
-# iterations of the router did not clear: the kept wires are the router's
-# starting point, not its choice. Each round takes the wires off every
-# signal net that a marker names, kept ones too, and routes them again from
-# their guides with the rest in place. Clock nets keep their wires. The
-# router's report of each round is kept as eco.drc.N.rpt; eco.drc.rpt is
-# always the last route's.
-source flow/eco_markers.tcl
-set ::eco_clock_net_names [dict create]
-foreach net [sta::find_all_clk_nets] {
-  dict set ::eco_clock_net_names [$net getName] 1
-}
-for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
-  set count [marker_count $reports/eco.drc.rpt]
-  if {!$count} break
-  set nets [marker_nets $reports/eco.drc.rpt]
-  if {![llength $nets]} {
-    puts "marker repair: $count markers name no signal net, left"
-    break
-  }
-  file copy -force $reports/eco.drc.rpt $reports/eco.drc.$round.rpt
-  puts "marker repair, round $round [now]: $count markers, [llength $nets] nets, [unroute_nets $nets] wires removed"
-  detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) \
-    -drc_report_iter_step 10 -verbose 1
-  puts "marker repair, round $round: [marker_count $reports/eco.drc.rpt] markers after"
-}
 foreach {net rule} $ruled_nets {
   $net setNonDefaultRule $rule
 }
@@ -764,9 +800,7 @@ if {![design_is_routed]} {
   error "unrouted nets after the ECO route"
 }
 set_thread_count $::env(FLOW_THREADS)
-write_db $build/eco.odb
-
-# AFTER
-# Timed in a session of its own (ECO_CHECK=func_after).
-extract_routed after
 puts "SLVT room left: [slvt_room]"
+write_db $build/eco.odb
+# The markers session (ECO_CHECK=markers) routes again the nets that router
+# markers name and extracts the result; the check sessions time it.
