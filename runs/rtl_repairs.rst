@@ -457,3 +457,135 @@ Its 18 recorded figures equal Run 14's in ``runs/signoff.csv``. ``make handoff``
 three corners (18 of 18 each); the worst clock-to-output difference
 between a model and the block was 2.29 ps (``lnk_flit_data[0]`` at SS,
 within its wire's 10.70 ps), and the pin order equalled the committed one.
+
+Run 15 is a clean ``make signoff SIGNOFF_ARGS=--record`` of the synthesis
+repair, in a tree of its own with ``build`` on an empty folder: the flow
+of 050d976 (RTL, synthesis, flow and constraints as e7a93e4) from 01:22,
+and, after its ECO stage had left router markers, the ECO stage and every
+step after it again at 7321d80, which changes only the ECO stage (below).
+Stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup, functional
+     - FF hold, functional
+     - Other
+   * - synthesis
+     -
+     -
+     - 107,364 cells, 16,861 flops
+   * - floorplan
+     -
+     -
+     - 55.5% of the core, cells and macros, buffers removed
+   * - placement
+     - +0.6 ps
+     - -5.6 ps on 72 endpoints, ideal clocks, not repaired before the tree
+     - 23 slew pins
+   * - clock tree
+     - -35.2 ps on 55 endpoints (``u_queue_manager`` ready counts)
+     - -4.5 ps on 1 endpoint
+     - no slew or capacitance miss
+   * - global route
+     - -56.2 ps on 19 endpoints (16 ``fab_tx_ready`` bits, three payload
+       address pins)
+     - +6.6 ps
+     - overflow 0; shift mode FF hold +6.8 ps
+   * - detailed route, extracted
+     - -2.0 ps on 3 endpoints (``fab_tx_ready[7]``)
+     - +3.1 ps
+     - 0 markers after its last iteration, 38 min at 12 threads; 28 slew
+       pins
+   * - ECO stage at 050d976
+     - +5.7 ps
+     - +5.1 ps, shift mode +5.1 ps
+     - 20 cells new, resized or moved; the route left 54 router markers
+   * - ECO stage at 7321d80
+     - +5.4 ps (``eco.summary.txt``; before it -2.0 ps on 3 endpoints)
+     - +5.1 ps, shift mode +5.1 ps
+     - 14 flavour swaps, 7 cells resized, 12 functional and 1 shift-mode
+       delay cells, 20 cells new, resized or moved; its route 52 markers,
+       then one repair round of 39 nets, 0 markers; no slew or capacitance
+       miss
+   * - final
+     - +5.4 ps
+     - +5.1 ps
+     - 120,759 standard cells (own SLVT check), 58.9% of the core without
+       tap and fill
+
+The worst global-route path, ``granule_release_channel[0]`` to
+``fab_tx_ready[7]``, took 1,181.9 ps from the launching clock pin to the D
+pin, through 46 cells, and its launch clock arrived 70.1 ps later than its
+capture clock (345.4 against 275.3 ps). Routed and extracted it stood at
+-2.0 ps; in Run 14 the ``fab_tx_ready`` bits stood at -5.0 ps and better
+after global route.
+
+The ECO route at 050d976 stopped once on two scan-enable pins without
+access (DRT-1231) and routed their nets again, and then ended with 54
+markers in the router's report (22 shorts, 27 end-of-line keep-outs, 3
+spacing, 1 cut short, 1 end-of-line spacing) between the nets of the
+resized cells and kept wires next to them; 30 iterations did not change
+the count. The flow went on (the stage warns), and its sign-off run was
+stopped after its first checks, since shorts fail LVS. On a copy of that
+``eco.odb``, taking the wires off the 39 signal nets that the markers name
+and routing them again (the stage's route settings, clock spacing rule
+off) gave 205 markers after the first iteration and 0 after the fifth.
+825df17 put that step at the end of the ECO session itself
+(``flow/eco_markers.tcl``, at most ``ECO_MARKER_ROUNDS`` rounds). Run
+again from the routed database, the ECO route then ended with 52 markers,
+and the repair rounds in the same session began from those 52 and ended
+each with 52 (the first iteration of each round already counted 52 at
+its 10% mark, before any of the new wires); why a second route in the same
+session starts from the old markers was not looked into further. The run
+was stopped in the second round. 7321d80 runs the repair in a session
+of its own that reads the written ``eco.odb``, as the trial did, and
+extracts the result for the check sessions.
+
+Before the layout was finished, the sign-off RTL match was run on the
+floorplan database of Run 15, whose netlist is the synthesized one with
+its buffers removed (``signoff run signoff/hiiaka_vcs.toml -D
+flow=<folder with that database as final.odb> --only rtl``): ``PASS rtl
+6 of 6 items passed, 117 s``, every register proved, no random runs.
+This is a probe of the synthesis repair, not a sign-off figure.
+
+The own checks of the same build (``build/own_checks.log``) passed 10 of
+11 and failed one:
+
+- passed: floorplan and chains (16 chains of 202 to 1,111 flops, every
+  one of the 16,861 scan flops on one), scan flush of 16 of 16 chains on
+  the routed netlist, the routed trunk report (insertion 338.0 ps at SS
+  and 235.7 ps at FF, skew across the regions 68.7 and 58.6 ps, 89.6% of
+  16,666 ``clk_core`` flops behind a region gate), SLVT 3.0% of 120,759
+  cells, utilization 55.5% at the floorplan and 58.9% routed, the
+  four-state reset check on the RTL and on the synthesized netlist, and
+  the lockstep comparison (4 of 4 seeds) with its self-test (2 of 2);
+- failed: the trunk report on the grt stage's database with global-route
+  parasitics, at SS: insertion 366.7 ps in region SC, 350.3 ps in QM and
+  350.6 ps in PK, over the 350 ps bound (skew across the regions 78.3 ps,
+  within 80). At FF it passed (256.9 ps, 66.3 ps). In Run 14 the same
+  report had passed.
+
+Run 15's sign-off run (``signoff run signoff/hiiaka_vcs.toml -D
+flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
+``make signoff``) started at 06:16. By 07:07 these had ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  lvs          7 of 7 items passed, 310 s
+   PASS  coverage     3 of 3 items passed, 918 s
+   PASS  bench        17 of 17 items passed, 937 s
+   PASS  crossings    6 of 6 items passed, 980 s
+   PASS  placement    4 of 4 items passed, 987 s
+   PASS  grid         7 of 7 items passed, 1860 s
+   PASS  gatesim      24 of 24 items passed, 1989 s
+   PASS  drc          3 of 3 items passed, 2031 s
+   PASS  mutants      2 of 2 items passed, 2128 s
+   PASS  equiv        6 of 6 items passed, 2284 s
+
+and the rest (slack, electrical, corners, parasitics, power, ir, clocks,
+exceptions, constrained, sdc, routing, macros, rtl, goals) were still
+running.

@@ -11,7 +11,7 @@ flat block, `hiiaka_vcs`, in ASAP7 at 1.25 ns (SS, 0.63 V, 100 C), with ten
 SRAM macros, 16,823 flops (to be scan flops on 16 chains), and a die of
 435.40 x 90.72 um.
 
-![Routed block, M2 to M7 (Run 14, clean build of 616f31e)](runs/run14_routed.png)
+![Routed block, M2 to M7 (Run 15, clean build of the synthesis repair, ECO stage at 7321d80)](runs/run15_routed.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), integration notes
@@ -20,10 +20,9 @@ review (`doc/design_review.rst`) and the Murphi models (`doc/models.rst`).
 
 ## Status
 
-**Not signed off; no release yet. Run 14, the clean `make signoff
-SIGNOFF_ARGS=--record` of 616f31e (the current RTL), ended SIGNOFF FAIL:
-every layout and timing check passed, and the RTL match failed (below).
-Its synthesis cause is mended in e7a93e4, which has no layout run yet.**
+**Not signed off; no release yet. Run 15, the clean `make signoff
+SIGNOFF_ARGS=--record` of the current RTL and synthesis (ECO stage at
+7321d80), had no verdict yet when this was written (below).**
 
 The RTL was repaired at six faults found at the block's ports, each with
 a testbench case that fails on the RTL before the repair and passes after
@@ -62,31 +61,36 @@ check, early constraints, the floorplan and chain checks (utilization
 55.4%), scan flush and the lockstep comparison. A local `make ci` of e7a93e4, with
 the synthesis repair below, passed 17 of 17 as well (utilization 55.5%).
 
-Run 14's sign-off run (`runs/rtl_repairs.rst`, Layout runs) passed 26
-checks and failed two. `slack` passed all 36 timing items (setup +11.6 ps
-at SS) and failed only on the pending row for SS setup, which no longer
-covered a miss; the row is gone in 661b0c4, and a second sign-off run of
-the same layout at that commit (Run 14b) ended SIGNOFF FAIL with 27 checks
-passing and `rtl` alone failing, on the same list. `rtl`, the match of the final netlist with the RTL, failed on
-186 of 16,863 registers and 36 of 1,532 macro inputs: synthesis had
-merged the eight 8-bit `mark_index` words of each tracker bank into two
-32-bit words, so those flops carry names of words that the RTL doesn't
-have, and the match pairs them wrongly; the rest of the list lies behind
-them (the banks' pending words, the SRAM addresses, and the header store's
-clock gates). The synthesis-to-final equivalence and the gate-level bench
-passed on the same netlists. Synthesis now maps register arrays word by
-word (`flow/synth.tcl`, e7a93e4), and the netlist names all 64 flops of
-each bank as the RTL does; the RTL match of that netlist needs a new
-layout run.
+Run 14, the clean `make signoff SIGNOFF_ARGS=--record` of 616f31e, met
+every layout and timing target, and its sign-off failed on the RTL match
+alone (once the stale pending row was gone, Run 14b): synthesis had merged
+the eight 8-bit `mark_index` words of each tracker bank into two 32-bit
+words, whose flops the match paired wrongly. Synthesis now maps register
+arrays word by word (`flow/synth.tcl`, e7a93e4), and the netlist names all
+64 flops of each bank as the RTL does.
+
+Run 15 is the clean `make signoff SIGNOFF_ARGS=--record` of that repair
+(`runs/rtl_repairs.rst`, Layout runs): the flow of 050d976 from synthesis
+to the routed database, then the ECO stage and every step after it at
+7321d80. The first ECO route left 54 router markers; the ECO stage now
+routes the nets that markers name again in a session of its own
+(825df17, 7321d80), which cleared them. Its sign-off run was still running when
+this status was written: 14 checks had passed (lock, size, design,
+structure, lvs, coverage, bench 17 of 17, crossings, placement, grid,
+gatesim 24 of 24, drc, mutants, equiv 6 of 6) and none had failed; the
+timing, electrical, clock, IR, routing, macro and RTL match checks had
+not ended. The layout and timing rows of the Targets table below are
+Run 14's where they name it.
 
 ### Targets
 
 The first rows (bench, coverage, mutants, models) come from the current
 RTL, each from the run the row names; "the landing test of 616f31e" is a
 local `make ci` of that commit (`runs/ci.rst`). Every layout and sign-off
-figure below them comes from Run 14's sign-off run (`make signoff
-SIGNOFF_ARGS=--record`, clean build of 616f31e) or, where the row says so,
-from its own checks (`build/own_checks.log` of the same build).
+figure below them comes from Run 15's sign-off run (`make signoff
+SIGNOFF_ARGS=--record`, clean build of the synthesis repair, ECO stage and
+after at 7321d80) or, where the row says so, from its own checks
+(`build/own_checks.log` of the same build).
 
 | Target | Specification | Measured | Met |
 | --- | --- | --- | --- |
@@ -98,26 +102,26 @@ from its own checks (`build/own_checks.log` of the same build).
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (landing test of 616f31e); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
 | Murphi models | each within 5 minutes without error | ordering 35 s, pick_credits 76 s, pick_order 192 s (27,331,840 states), no error, 4 threads (`make model` at 616f31e) | yes |
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
-| RTL match of the final netlist | proved equal | 186 of 16,863 registers and 36 of 1,532 macro inputs differ or stay unproved, behind the tracker banks' merged `mark_index` words (see above; synthesis mended in e7a93e4, not laid out) | **no** |
-| netlist equivalence, synthesis to final | proved equal | 1,131 outputs, 16,833 registers and 1,532 macro inputs | yes |
-| setup, 1.25 ns, both modes | slack at least 0 | +11.6 ps at SS in functional mode (`packer_credit_return[1]`); +144.4 ps at TT, +208.4 ps at FF; shift mode +1.13 ns | yes |
-| hold at SS, TT and FF, both modes | slack at least 0 | worst +1.9 ps (shift mode, SS, a scan input); functional +4.8 ps at FF, +14.9 at TT, +29.0 at SS | yes |
-| slew and capacitance | none over | 0 pins over; worst slew 317.4 ps against 320 at FF, capacitance 17.9 fF against 23.04 | yes |
-| clock slew | at most 60 ps at TT | 37.2 ps | yes |
-| clock port skew | at most 62.5 ps | 17.2 ps at SS, 15.2 at TT, 15.1 at FF | yes |
-| static IR drop | at most 2% per rail | 1.01% on VDD (7.05 mV), 0.89% on VSS | yes |
-| power | no budget; reported | 80.66 mW on the workload at TT | - |
-| clk_core insertion delay | at most 350 ps | 325.4 ps at SS, 222.2 ps at FF (own trunk report, routed) | yes |
-| clock skew across regions | at most 80 ps | 58.0 ps at SS, 46.4 ps at FF (same) | yes |
-| clk_core flops behind a region gate | at least 85% | 89.8% of 16,626 (same) | yes |
-| SLVT share | at most 32% of cells | 2.9% of 119,487 (own check) | yes |
-| utilization | 54% at the start | 55.4% at the floorplan, after the synthesis buffers are removed; 58.3% routed without tap and fill (own check) | yes |
-| cells | about 50,000 | 107,070 synthesized (100,630 without buffers and ties, at most 150,000 in the limits), 119,487 routed | **no**, see below |
-| scan chains | about 16 of at most 700 flops | 16, the longest 1,108 flops; 16 of 16 flushed on the routed netlist (own check) | chain length **no** |
+| RTL match of the final netlist | proved equal | Run 15's check not ended at this writing; Run 14: 186 of 16,863 registers and 36 of 1,532 macro inputs differ or stay unproved, behind the tracker banks' merged `mark_index` words (see above; synthesis mended in e7a93e4, not laid out) | open |
+| netlist equivalence, synthesis to final | proved equal | 6 of 6 items | yes |
+| setup, 1.25 ns, both modes | slack at least 0 | Run 15's check not ended at this writing; Run 14: +11.6 ps at SS in functional mode (`packer_credit_return[1]`); +144.4 ps at TT, +208.4 ps at FF; shift mode +1.13 ns | open |
+| hold at SS, TT and FF, both modes | slack at least 0 | Run 15's check not ended at this writing; Run 14: worst +1.9 ps (shift mode, SS, a scan input); functional +4.8 ps at FF, +14.9 at TT, +29.0 at SS | open |
+| slew and capacitance | none over | Run 15's check not ended at this writing; Run 14: 0 pins over; worst slew 317.4 ps against 320 at FF, capacitance 17.9 fF against 23.04 | open |
+| clock slew | at most 60 ps at TT | Run 15's check not ended at this writing; Run 14: 37.2 ps | open |
+| clock port skew | at most 62.5 ps | Run 15's check not ended at this writing; Run 14: 17.2 ps at SS, 15.2 at TT, 15.1 at FF | open |
+| static IR drop | at most 2% per rail | Run 15's check not ended at this writing; Run 14: 1.01% on VDD (7.05 mV), 0.89% on VSS | open |
+| power | no budget; reported | Run 15's check not ended at this writing; Run 14: 80.66 mW on the workload at TT | - |
+| clk_core insertion delay | at most 350 ps | 338.0 ps at SS, 235.7 ps at FF (own trunk report, routed); the same report on the grt stage's database, with global-route parasitics, gave 366.7 ps at SS (region SC), and that own check failed | yes, routed |
+| clock skew across regions | at most 80 ps | 68.7 ps at SS, 58.6 ps at FF (same, routed) | yes |
+| clk_core flops behind a region gate | at least 85% | 89.6% of 16,666 (same) | yes |
+| SLVT share | at most 32% of cells | 3.0% of 120,759 (own check) | yes |
+| utilization | 54% at the start | 55.5% at the floorplan, after the synthesis buffers are removed; 58.9% routed without tap and fill (own check) | yes |
+| cells | about 50,000 | 107,364 synthesized, 120,759 routed (own SLVT check); at most 150,000 in the limits | **no**, see below |
+| scan chains | about 16 of at most 700 flops | 16, the longest 1,111 flops; 16 of 16 flushed on the routed netlist (own check) | chain length **no** |
 | global-route overflow | none before detailed routing | 0 | yes |
-| routing | no violation | sign-off routing 6 of 6, 0 opens and shorts; detailed route and ECO route 0 markers | yes |
-| DRC, LVS | clean | DRC 0 (258 rules), LVS 7 of 7 | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl fails, and slack on a stale pending row alone; Run 14b, the same layout at 661b0c4 without the row: 27 checks pass, rtl fails | **no** |
+| routing | no violation | detailed route 0 markers; ECO route 52, 0 after the marker repair; sign-off routing check not ended at this writing | open |
+| DRC, LVS | clean | DRC 3 of 3 items, LVS 7 of 7 | yes |
+| sign-off | SIGNOFF PASS | not ended at this writing: 14 checks passed, none failed | **open** |
 
 The planned size of 50,000 cells is missed by more than a factor of two even
 at the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
@@ -186,10 +190,12 @@ Known weaknesses:
   queues for the credit hold (bf1169d); at 6 every run failed, and the cause
   was a Verilator fault in the model's array of queue lists at a size that is not a power of two; the lists are now sized for 8 functions and a private build at 6 passes all 12 runs.
 - The ECO stage's route can end with markers in the router's own report
-  (28 in Run 10, none in Run 14), and it can stop on a pin without access
-  (DRT-1231) before it routes that net again. The stage warns and goes on
-  rather than failing on them; the sign-off routing check, which runs its
-  checker afresh, passed on Run 10's result.
+  (28 in Run 10, none in Run 14, 54 in Run 15 before the marker repair),
+  and it can stop on a pin without access (DRT-1231) before it routes that
+  net again. The marker repair (825df17) routes the named nets again, kept
+  ones too, but not clock nets; markers that it leaves make the stage warn
+  and go on rather than fail, and the sign-off routing, DRC and LVS checks
+  judge the result.
 - The ECO stage's shift-mode delay cells are placed from a list made on
   the routed database before the functional changes, one cell per
   endpoint, and are judged only by the check session after the route.
@@ -198,12 +204,23 @@ Known weaknesses:
   SS: in Run 14 it stood at -13.4 ps at global route together with
   `packer_credit_return[1]` and a payload address pin, +1.2 ps once routed
   and extracted (worst then in the packer's chunk register), and +11.6 ps
-  after the ECO stage.
+  after the ECO stage. In Run 15, from `granule_release_channel[0]`, it
+  stood at -56.2 ps at global route with a launch clock 70 ps later than
+  its capture clock, -2.0 ps routed and extracted, and +5.4 ps after the
+  ECO stage.
 - The payload macros' clock pins hang at the end of long leaf nets; the
   clock-tree stage puts a buffer beside each. Hold is met with little to
-  spare at FF (5.3 ps in both modes at the end of Run 14's flow), so a
+  spare at FF (5.1 ps in both modes at the end of Run 15's flow), so a
   parent's flat timing (4 to 6 ps worse than the block alone, by the
   sign-off tool's notes) may find misses.
+- The own clock trunk report on the grt stage's database, with
+  global-route parasitics, failed in Run 15: insertion 366.7 ps at SS in
+  region SC (350.3 and 350.6 ps in QM and PK), over the 350 ps bound, and
+  skew 78.3 ps across regions. The routed report of the same run passes
+  (338.0 ps, 68.7 ps), as does the sign-off clock check; the estimate is
+  pessimistic at SS by about 29 ps here, and no stage acts on it, so it
+  warns of a tree that the route may still bring within the bound.
+  `make signoff` exits non-zero on it.
 - Shift-mode hold takes many buffers: the APB branch of scan_clk is padded
   to clock the APB sinks with the core sinks at SS, but at FF the APB tree
   still clocks early, and scan-in hops within the core trees need the 20 ps
@@ -239,7 +256,7 @@ a sign-off. ASAP7 comes from `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make ci` | the landing test (`scripts/ci_tests.sh`, in `build/ci`): lint, bench, coverage and mutants through `signoff` beside synthesis, the reset check and the checks' self-tests, global placement alone (`make global-place`) and scan stitching, `signoff --early` on the globally placed database, the floorplan, chain and scan flush checks, and the lockstep comparison of the scan-stitched netlist with the RTL and its own test; 1,051 s on the last hosted landing, 1,204 s locally on a loaded machine, the mutation check being the longest step (`runs/ci.rst`) |
 | `make bench`, `make coverage`, `make mutants` | the sign-off tool's bench, coverage and mutation checks |
-| `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `eco`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left; `eco` repairs the routed database by flavour swaps, sizing and a few delay cells and routes only the changed nets |
+| `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `eco`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left; `eco` repairs the routed database by flavour swaps, sizing and a few delay cells, routes only the changed nets, and then routes again every signal net that a router marker names, for up to `ECO_MARKER_ROUNDS` rounds |
 | `make own-checks` | the project's own checks: floorplan and chains, scan flush, clock trunk report at SS and FF on the routed and on the global-route database, SLVT share, utilization, four-state reset simulation on RTL and netlist, and the lockstep comparison of the routed netlist with the RTL (`make rtl-lockstep`) with its own test (`make rtl-lockstep-selftest`) |
 | `make signoff` | every stage to GDS, the layout picture (`make layout-image`), then the own checks (log in `build/own_checks.log`) beside `signoff run signoff/hiiaka_vcs.toml -D flow=$(FLOW_BUILD) -j 12 $(SIGNOFF_ARGS)`; it exits non-zero when the verdict is SIGNOFF FAIL or any own check fails; after a change that moves the recorded figures, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, every hand-off view from the final database into `build/flow/handoff`, each read back once: GDS, LEF abstract, Liberty at SS, TT and FF (each compared with the block's own port timing), netlists with and without supplies, SPEF per corner, stand-alone SDC for both modes, and the pin order (`make pin-order` copies it to `doc/pin_order.rst`; `runs/handoff.rst`); about 41 minutes at 4 threads |
