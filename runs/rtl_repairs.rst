@@ -569,7 +569,7 @@ The own checks of the same build (``build/own_checks.log``) passed 10 of
 
 Run 15's sign-off run (``signoff run signoff/hiiaka_vcs.toml -D
 flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
-``make signoff``) started at 06:16. By 07:07 these had ended::
+``make signoff``) started at 06:16. By 07:21 these had ended::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 30 s
@@ -585,7 +585,35 @@ flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
    PASS  drc          3 of 3 items passed, 2031 s
    PASS  mutants      2 of 2 items passed, 2128 s
    PASS  equiv        6 of 6 items passed, 2284 s
+   FAIL  electrical   11 of 13 items passed, 3062 s
+           fail slew/func/FF: 16 pins over; worst _170320_/A 0.3274 ns (at most 0.32), _170221_/A 0.3273 ns (at most 0.32)
+           fail slew/shift/FF: 16 pins over; worst _170320_/A 0.3274 ns (at most 0.32), _170221_/A 0.3273 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 3062 s
+   FAIL  slack        35 of 36 items passed, 3065 s
+           fail hold/shift/SS: -0.000437 ns (at least 0), scan_in[15] to u_apb_registers.status_tags_in_use[2]$_SDFFE_PN0P_/SI; 1 of 35119 endpoints miss, by 0.000437 ns in all
+   PASS  corners      11 of 11 items passed, 3065 s
+   PASS  macros       15 of 15 items passed, 3065 s
 
-and the rest (slack, electrical, corners, parasitics, power, ir, clocks,
-exceptions, constrained, sdc, routing, macros, rtl, goals) were still
-running.
+and the rest (power, ir, clocks, exceptions, constrained, sdc, routing,
+rtl, goals) were still running. The verdict is SIGNOFF FAIL whatever they
+give.
+
+The 16 slew pins are the farthest of the 83 sinks of ``net21255``
+(driver ``place21255``, BUFx12 SLVT), one of the 39 nets that the marker
+repair routed again after the ECO stage's own electrical repair. On the
+final database and its extraction (``final.spef``, whose total for that
+net, 13.5 fF, equals the sign-off command's FF extraction), the flow's
+timer with its two corners in one session gives the first pin 285.7 ps at
+the fast corner and 300.4 ps at the slow one, and reports no slew miss; a
+session that reads the FF views alone gives 326.98 to 327.4 ps on the same
+pins, as the sign-off command does. The flow's fast-corner figures are
+therefore not the FF figures while both corners share a session, which
+holds for every stage's hold and slew repair at FF as well.
+
+The hold miss is an input path from ``scan_in[15]`` into the APB chain at
+SS in shift mode; the ECO stage lists shift-mode hold endpoints at the
+fast corner only, and the flow's figures for this endpoint at FF were
+positive. In Run 14 the same endpoint had +1.9 ps at SS.
+
+Neither miss has a change in the flow yet; a new ECO stage and sign-off
+run would not have ended within this session, so none was started.

@@ -22,7 +22,9 @@ review (`doc/design_review.rst`) and the Murphi models (`doc/models.rst`).
 
 **Not signed off; no release yet. Run 15, the clean `make signoff
 SIGNOFF_ARGS=--record` of the current RTL and synthesis (ECO stage at
-7321d80), had no verdict yet when this was written (below).**
+7321d80), fails two sign-off checks: slew at FF on one net (16 pins at up
+to 327.4 ps against 320) and shift-mode hold at SS on one scan input
+(-0.44 ps). The rest of its run had not ended when this was written.**
 
 The RTL was repaired at six faults found at the block's ports, each with
 a testbench case that fails on the RTL before the repair and passes after
@@ -74,13 +76,29 @@ Run 15 is the clean `make signoff SIGNOFF_ARGS=--record` of that repair
 to the routed database, then the ECO stage and every step after it at
 7321d80. The first ECO route left 54 router markers; the ECO stage now
 routes the nets that markers name again in a session of its own
-(825df17, 7321d80), which cleared them. Its sign-off run was still running when
-this status was written: 14 checks had passed (lock, size, design,
-structure, lvs, coverage, bench 17 of 17, crossings, placement, grid,
-gatesim 24 of 24, drc, mutants, equiv 6 of 6) and none had failed; the
-timing, electrical, clock, IR, routing, macro and RTL match checks had
-not ended. The layout and timing rows of the Targets table below are
-Run 14's where they name it.
+(825df17, 7321d80), which cleared them. Its sign-off run, still running when this
+was written, had passed 17 checks, among them lvs, drc, bench 17 of 17,
+gatesim 24 of 24, equiv 6 of 6, mutants, coverage, corners, parasitics
+and macros, and failed two:
+
+- `electrical`: slew at FF, in both modes, on the 16 farthest of the 83
+  sinks of `net21255` (driver `place21255`, a BUFx12 SLVT buffer), worst
+  327.4 ps against 320. The net was one of the 39 that the marker repair
+  routed again after the ECO stage's electrical repair. The flow's timer,
+  with the slow and the fast corner loaded in one session, gives that pin
+  285.7 ps at FF on the same parasitics; a session with the FF views alone
+  gives 327.0 ps, as the sign-off command does. So the flow's fast-corner
+  figures (slew, and likely hold) are not to be trusted while both corners
+  share a session; each needs a session of its own.
+- `slack`: hold in shift mode at SS, -0.44 ps from `scan_in[15]` to the
+  SI pin of `u_apb_registers.status_tags_in_use[2]` (1 of 35,119
+  endpoints); every other timing item passed, setup at every corner and
+  mode among them. The ECO stage lists shift-mode hold endpoints at FF
+  only.
+
+Both want a new ECO stage and sign-off run; none was started, since it
+would not end within this session. The timing, slew and hold rows of the
+Targets table below that do not name Run 15 are Run 14's.
 
 ### Targets
 
@@ -104,9 +122,9 @@ after at 7321d80) or, where the row says so, from its own checks
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
 | RTL match of the final netlist | proved equal | Run 15's check not ended at this writing; Run 14: 186 of 16,863 registers and 36 of 1,532 macro inputs differ or stay unproved, behind the tracker banks' merged `mark_index` words (see above; synthesis mended in e7a93e4, not laid out) | open |
 | netlist equivalence, synthesis to final | proved equal | 6 of 6 items | yes |
-| setup, 1.25 ns, both modes | slack at least 0 | Run 15's check not ended at this writing; Run 14: +11.6 ps at SS in functional mode (`packer_credit_return[1]`); +144.4 ps at TT, +208.4 ps at FF; shift mode +1.13 ns | open |
-| hold at SS, TT and FF, both modes | slack at least 0 | Run 15's check not ended at this writing; Run 14: worst +1.9 ps (shift mode, SS, a scan input); functional +4.8 ps at FF, +14.9 at TT, +29.0 at SS | open |
-| slew and capacitance | none over | Run 15's check not ended at this writing; Run 14: 0 pins over; worst slew 317.4 ps against 320 at FF, capacitance 17.9 fF against 23.04 | open |
+| setup, 1.25 ns, both modes | slack at least 0 | met at SS, TT and FF in both modes (Run 15's `slack` check; its figures not read at this writing); Run 14: +11.6 ps at SS | yes |
+| hold at SS, TT and FF, both modes | slack at least 0 | shift mode at SS -0.44 ps on 1 of 35,119 endpoints (`scan_in[15]` to an APB status flop's SI pin); every other corner and mode met (Run 15) | **no** |
+| slew and capacitance | none over | 16 pins over at FF, worst 327.4 ps against 320 (`net21255`), both modes; none at SS and TT; capacitance none over (Run 15's `electrical`, 11 of 13 items) | **no** |
 | clock slew | at most 60 ps at TT | Run 15's check not ended at this writing; Run 14: 37.2 ps | open |
 | clock port skew | at most 62.5 ps | Run 15's check not ended at this writing; Run 14: 17.2 ps at SS, 15.2 at TT, 15.1 at FF | open |
 | static IR drop | at most 2% per rail | Run 15's check not ended at this writing; Run 14: 1.01% on VDD (7.05 mV), 0.89% on VSS | open |
@@ -121,7 +139,7 @@ after at 7321d80) or, where the row says so, from its own checks
 | global-route overflow | none before detailed routing | 0 | yes |
 | routing | no violation | detailed route 0 markers; ECO route 52, 0 after the marker repair; sign-off routing check not ended at this writing | open |
 | DRC, LVS | clean | DRC 3 of 3 items, LVS 7 of 7 | yes |
-| sign-off | SIGNOFF PASS | not ended at this writing: 14 checks passed, none failed | **open** |
+| sign-off | SIGNOFF PASS | not ended at this writing: 17 checks passed; electrical (slew at FF) and slack (shift-mode hold at SS) failed | **no** |
 
 The planned size of 50,000 cells is missed by more than a factor of two even
 at the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
