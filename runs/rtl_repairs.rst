@@ -607,13 +607,14 @@ timer with its two corners in one session gives the first pin 285.7 ps at
 the fast corner and 300.4 ps at the slow one, and reports no slew miss; a
 session that reads the FF views alone gives 326.98 to 327.4 ps on the same
 pins, as the sign-off command does. The flow's fast-corner figures are
-therefore not the FF figures while both corners share a session, which
-holds for every stage's hold and slew repair at FF as well.
+therefore not the FF figures while both corners share a session, and the
+flow's hold and slew repairs at FF run in such sessions; how far their hold
+figures are off was not measured.
 
 The hold miss is an input path from ``scan_in[15]`` into the APB chain at
 SS in shift mode; the ECO stage lists shift-mode hold endpoints at the
-fast corner only, and the flow's figures for this endpoint at FF were
-positive. In Run 14 the same endpoint had +1.9 ps at SS.
+fast corner only (its shift-mode hold at FF ended at +5.1 ps in the
+flow's own figures). In Run 14 the same endpoint had +1.9 ps at SS.
 
 Neither miss has a change in the flow yet; a new ECO stage and sign-off
 run would not have ended within this session, so none was started.

@@ -88,8 +88,9 @@ and macros, and failed two:
   with the slow and the fast corner loaded in one session, gives that pin
   285.7 ps at FF on the same parasitics; a session with the FF views alone
   gives 327.0 ps, as the sign-off command does. So the flow's fast-corner
-  figures (slew, and likely hold) are not to be trusted while both corners
-  share a session; each needs a session of its own.
+  figures are not the FF figures while both corners share a session; its
+  slew and hold repairs at FF need sessions of their own (how far the hold
+  figures are off was not measured).
 - `slack`: hold in shift mode at SS, -0.44 ps from `scan_in[15]` to the
   SI pin of `u_apb_registers.status_tags_in_use[2]` (1 of 35,119
   endpoints); every other timing item passed, setup at every corner and
