@@ -150,15 +150,29 @@ if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "shift_list"} {
   write_spef $build/eco.route.spef
   read_spef $build/eco.route.spef
   read_shift_sdc_through_gates
-  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS)]
+  # Both corners: an input path into the scan chains has its least hold
+  # slack at SS, where the scan clock arrives latest (Run 15: -0.44 ps at
+  # SS from scan_in[15] into the APB chain, while every shift-mode endpoint
+  # had at least +5.1 ps at FF). Each pin is listed once, with its least
+  # slack.
+  set worst [dict create]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS)] {
+      set name [get_full_name [$path_end pin]]
+      set slack [expr {1e12 * [$path_end slack]}]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+  }
   set file [open $reports/eco.shift_hold.txt w]
-  puts $file "# shift-mode endpoints under the $::env(ECO_HOLD_MARGIN_PS) ps hold margin at FF: pin, slack (ps)"
-  foreach path_end $ends {
-    puts $file [list [get_full_name [$path_end pin]] [format %.1f [expr {1e12 * [$path_end slack]}]]]
+  puts $file "# shift-mode endpoints under the $::env(ECO_HOLD_MARGIN_PS) ps hold margin at FF or SS: pin, slack (ps)"
+  dict for {name slack} $worst {
+    puts $file [list $name [format %.1f $slack]]
   }
   close $file
-  puts "shift-mode endpoints under the hold margin: [llength $ends]"
+  puts "shift-mode endpoints under the hold margin: [dict size $worst]"
   tee -file $reports/eco.route.shift.timing.txt -quiet { report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 }
   exit
 }
