@@ -616,5 +616,8 @@ SS in shift mode; the ECO stage lists shift-mode hold endpoints at the
 fast corner only (its shift-mode hold at FF ended at +5.1 ps in the
 flow's own figures). In Run 14 the same endpoint had +1.9 ps at SS.
 
-Neither miss has a change in the flow yet; a new ECO stage and sign-off
-run would not have ended within this session, so none was started.
+0e590be lists shift-mode hold endpoints at SS as well as FF; its list
+session on Run 15's ``route.odb`` names that SI pin at -0.6 ps beside the
+13 endpoints that the FF list had. The slew miss has no change in the flow
+yet. A new ECO stage and sign-off run would not have ended within this
+session, so none was started.

@@ -94,8 +94,8 @@ and macros, and failed two:
 - `slack`: hold in shift mode at SS, -0.44 ps from `scan_in[15]` to the
   SI pin of `u_apb_registers.status_tags_in_use[2]` (1 of 35,119
   endpoints); every other timing item passed, setup at every corner and
-  mode among them. The ECO stage lists shift-mode hold endpoints at FF
-  only.
+  mode among them. The ECO stage listed shift-mode hold endpoints at FF
+  only; since 0e590be it lists them at SS too (not laid out yet).
 
 Both want a new ECO stage and sign-off run; none was started, since it
 would not end within this session. The timing, slew and hold rows of the
