@@ -593,9 +593,12 @@ flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
            fail hold/shift/SS: -0.000437 ns (at least 0), scan_in[15] to u_apb_registers.status_tags_in_use[2]$_SDFFE_PN0P_/SI; 1 of 35119 endpoints miss, by 0.000437 ns in all
    PASS  corners      11 of 11 items passed, 3065 s
    PASS  macros       15 of 15 items passed, 3065 s
+   PASS  rtl          6 of 6 items passed, 4753 s
+           note: compared only with scan_en = 0, scan_mode = 0
 
-and the rest (power, ir, clocks, exceptions, constrained, sdc, routing,
-rtl, goals) were still running. The verdict is SIGNOFF FAIL whatever they
+(the last line by 07:41), and the rest (power, ir, clocks, exceptions,
+constrained, sdc, routing, goals) were still running. The RTL match now
+passes on the final netlist. The verdict is SIGNOFF FAIL whatever they
 give.
 
 The 16 slew pins are the farthest of the 83 sinks of ``net21255``

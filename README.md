@@ -77,9 +77,10 @@ to the routed database, then the ECO stage and every step after it at
 7321d80. The first ECO route left 54 router markers; the ECO stage now
 routes the nets that markers name again in a session of its own
 (825df17, 7321d80), which cleared them. Its sign-off run, still running when this
-was written, had passed 17 checks, among them lvs, drc, bench 17 of 17,
-gatesim 24 of 24, equiv 6 of 6, mutants, coverage, corners, parasitics
-and macros, and failed two:
+was written, had passed 18 checks, among them the RTL match (`rtl`, 6 of
+6: the synthesis repair holds on the final netlist), lvs, drc, bench 17 of
+17, gatesim 24 of 24, equiv 6 of 6, mutants, coverage, corners,
+parasitics and macros, and failed two:
 
 - `electrical`: slew at FF, in both modes, on the 16 farthest of the 83
   sinks of `net21255` (driver `place21255`, a BUFx12 SLVT buffer), worst
@@ -121,7 +122,7 @@ after at 7321d80) or, where the row says so, from its own checks
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (landing test of 616f31e); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
 | Murphi models | each within 5 minutes without error | ordering 35 s, pick_credits 76 s, pick_order 192 s (27,331,840 states), no error, 4 threads (`make model` at 616f31e) | yes |
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
-| RTL match of the final netlist | proved equal | Run 15's check not ended at this writing; Run 14: 186 of 16,863 registers and 36 of 1,532 macro inputs differ or stay unproved, behind the tracker banks' merged `mark_index` words (see above; synthesis mended in e7a93e4, not laid out) | open |
+| RTL match of the final netlist | proved equal | 6 of 6 items (Run 15, 4,753 s), compared with `scan_en` and `scan_mode` at 0 | yes |
 | netlist equivalence, synthesis to final | proved equal | 6 of 6 items | yes |
 | setup, 1.25 ns, both modes | slack at least 0 | met at SS, TT and FF in both modes (Run 15's `slack` check; its figures not read at this writing); Run 14: +11.6 ps at SS | yes |
 | hold at SS, TT and FF, both modes | slack at least 0 | shift mode at SS -0.44 ps on 1 of 35,119 endpoints (`scan_in[15]` to an APB status flop's SI pin); every other corner and mode met (Run 15) | **no** |
@@ -140,7 +141,7 @@ after at 7321d80) or, where the row says so, from its own checks
 | global-route overflow | none before detailed routing | 0 | yes |
 | routing | no violation | detailed route 0 markers; ECO route 52, 0 after the marker repair; sign-off routing check not ended at this writing | open |
 | DRC, LVS | clean | DRC 3 of 3 items, LVS 7 of 7 | yes |
-| sign-off | SIGNOFF PASS | not ended at this writing: 17 checks passed; electrical (slew at FF) and slack (shift-mode hold at SS) failed | **no** |
+| sign-off | SIGNOFF PASS | not ended at this writing: 18 checks passed; electrical (slew at FF) and slack (shift-mode hold at SS) failed | **no** |
 
 The planned size of 50,000 cells is missed by more than a factor of two even
 at the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
