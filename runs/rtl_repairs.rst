@@ -569,7 +569,7 @@ The own checks of the same build (``build/own_checks.log``) passed 10 of
 
 Run 15's sign-off run (``signoff run signoff/hiiaka_vcs.toml -D
 flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
-``make signoff``) started at 06:16. By 07:21 these had ended::
+``make signoff``) started at 06:16 and ended at 08:11 (``make signoff`` 2 h 29 min from the ECO stage on, exit 2). Its lines::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 30 s
@@ -595,11 +595,25 @@ flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
    PASS  macros       15 of 15 items passed, 3065 s
    PASS  rtl          6 of 6 items passed, 4753 s
            note: compared only with scan_en = 0, scan_mode = 0
+   PASS  constrained  19 of 19 items passed, 5864 s
+   PASS  exceptions   3 of 3 items passed, 5864 s
+   PASS  clocks       13 of 13 items passed, 5864 s
+   PASS  sdc          24 of 24 items passed, 5866 s
+   PASS  power        4 of 4 items passed, 5998 s
+   PASS  ir           2 of 2 items passed, 6217 s
+   PASS  routing      6 of 6 items passed, 6261 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hiiaka_vcs (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-(the last line by 07:41), and the rest (power, ir, clocks, exceptions,
-constrained, sdc, routing, goals) were still running. The RTL match now
-passes on the final netlist. The verdict is SIGNOFF FAIL whatever they
-give.
+The RTL match now passes on the final netlist. From its ``report.json``:
+setup +5.4 ps at SS, +133.9 at TT, +191.0 at FF, shift mode +1.14 ns;
+functional hold +28.3 ps at SS, +14.7 at TT, +5.7 at FF; shift-mode hold
+-0.44 ps at SS, +9.9 at TT, +5.7 at FF; clock slew 41.0 ps at TT; clock
+port skew 21.5, 18.2 and 16.6 ps at SS, TT and FF; IR drop 1.05% on VDD
+(7.37 mV) and 0.80% on VSS; 81.44 mW at TT on the workload; 107,354
+synthesized cells (100,913 without buffers and ties) and 120,759 placed.
+``runs/signoff.csv`` holds its recorded figures.
 
 The 16 slew pins are the farthest of the 83 sinks of ``net21255``
 (driver ``place21255``, BUFx12 SLVT), one of the 39 nets that the marker

@@ -22,9 +22,9 @@ review (`doc/design_review.rst`) and the Murphi models (`doc/models.rst`).
 
 **Not signed off; no release yet. Run 15, the clean `make signoff
 SIGNOFF_ARGS=--record` of the current RTL and synthesis (ECO stage at
-7321d80), fails two sign-off checks: slew at FF on one net (16 pins at up
-to 327.4 ps against 320) and shift-mode hold at SS on one scan input
-(-0.44 ps). The rest of its run had not ended when this was written.**
+7321d80), ended SIGNOFF FAIL with 26 checks passing, the RTL match among
+them, and two failing: slew at FF on one net (16 pins at up to 327.4 ps
+against 320) and shift-mode hold at SS on one scan input (-0.44 ps).**
 
 The RTL was repaired at six faults found at the block's ports, each with
 a testbench case that fails on the RTL before the repair and passes after
@@ -76,11 +76,10 @@ Run 15 is the clean `make signoff SIGNOFF_ARGS=--record` of that repair
 to the routed database, then the ECO stage and every step after it at
 7321d80. The first ECO route left 54 router markers; the ECO stage now
 routes the nets that markers name again in a session of its own
-(825df17, 7321d80), which cleared them. Its sign-off run, still running when this
-was written, had passed 18 checks, among them the RTL match (`rtl`, 6 of
-6: the synthesis repair holds on the final netlist), lvs, drc, bench 17 of
-17, gatesim 24 of 24, equiv 6 of 6, mutants, coverage, corners,
-parasitics and macros, and failed two:
+(825df17, 7321d80), which cleared them. Its sign-off run (1 h 56 min) passed 26 checks, among them the RTL match
+(`rtl`, 6 of 6: the synthesis repair holds on the final netlist), lvs,
+drc, routing, clocks, ir, bench 17 of 17, gatesim 24 of 24 and equiv 6 of
+6, and failed two:
 
 - `electrical`: slew at FF, in both modes, on the 16 farthest of the 83
   sinks of `net21255` (driver `place21255`, a BUFx12 SLVT buffer), worst
@@ -99,8 +98,7 @@ parasitics and macros, and failed two:
   only; since 0e590be it lists them at SS too (not laid out yet).
 
 Both want a new ECO stage and sign-off run; none was started, since it
-would not end within this session. The timing, slew and hold rows of the
-Targets table below that do not name Run 15 are Run 14's.
+would not end within this session.
 
 ### Targets
 
@@ -124,24 +122,24 @@ after at 7321d80) or, where the row says so, from its own checks
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
 | RTL match of the final netlist | proved equal | 6 of 6 items (Run 15, 4,753 s), compared with `scan_en` and `scan_mode` at 0 | yes |
 | netlist equivalence, synthesis to final | proved equal | 6 of 6 items | yes |
-| setup, 1.25 ns, both modes | slack at least 0 | met at SS, TT and FF in both modes (Run 15's `slack` check; its figures not read at this writing); Run 14: +11.6 ps at SS | yes |
-| hold at SS, TT and FF, both modes | slack at least 0 | shift mode at SS -0.44 ps on 1 of 35,119 endpoints (`scan_in[15]` to an APB status flop's SI pin); every other corner and mode met (Run 15) | **no** |
-| slew and capacitance | none over | 16 pins over at FF, worst 327.4 ps against 320 (`net21255`), both modes; none at SS and TT; capacitance none over (Run 15's `electrical`, 11 of 13 items) | **no** |
-| clock slew | at most 60 ps at TT | Run 15's check not ended at this writing; Run 14: 37.2 ps | open |
-| clock port skew | at most 62.5 ps | Run 15's check not ended at this writing; Run 14: 17.2 ps at SS, 15.2 at TT, 15.1 at FF | open |
-| static IR drop | at most 2% per rail | Run 15's check not ended at this writing; Run 14: 1.01% on VDD (7.05 mV), 0.89% on VSS | open |
-| power | no budget; reported | Run 15's check not ended at this writing; Run 14: 80.66 mW on the workload at TT | - |
+| setup, 1.25 ns, both modes | slack at least 0 | +5.4 ps at SS in functional mode; +133.9 ps at TT, +191.0 ps at FF; shift mode +1.14 ns | yes |
+| hold at SS, TT and FF, both modes | slack at least 0 | shift mode at SS -0.44 ps on 1 of 35,119 endpoints (`scan_in[15]` to an APB status flop's SI pin), +9.9 ps at TT, +5.7 at FF; functional +28.3 ps at SS, +14.7 at TT, +5.7 at FF | **no** |
+| slew and capacitance | none over | 16 pins over at FF in both modes, worst 327.4 ps against 320 (`net21255`); none at SS (worst 315.7 ps) or TT; capacitance none over (worst 18.8 fF against 23.04) | **no** |
+| clock slew | at most 60 ps at TT | 41.0 ps | yes |
+| clock port skew | at most 62.5 ps | 21.5 ps at SS, 18.2 at TT, 16.6 at FF | yes |
+| static IR drop | at most 2% per rail | 1.05% on VDD (7.37 mV), 0.80% on VSS | yes |
+| power | no budget; reported | 81.44 mW on the workload at TT | - |
 | clk_core insertion delay | at most 350 ps | 338.0 ps at SS, 235.7 ps at FF (own trunk report, routed); the same report on the grt stage's database, with global-route parasitics, gave 366.7 ps at SS (region SC), and that own check failed | yes, routed |
 | clock skew across regions | at most 80 ps | 68.7 ps at SS, 58.6 ps at FF (same, routed) | yes |
 | clk_core flops behind a region gate | at least 85% | 89.6% of 16,666 (same) | yes |
 | SLVT share | at most 32% of cells | 3.0% of 120,759 (own check) | yes |
 | utilization | 54% at the start | 55.5% at the floorplan, after the synthesis buffers are removed; 58.9% routed without tap and fill (own check) | yes |
-| cells | about 50,000 | 107,364 synthesized, 120,759 routed (own SLVT check); at most 150,000 in the limits | **no**, see below |
+| cells | about 50,000 | 107,354 synthesized by the sign-off command's count, 107,364 by the synthesis report (100,913 without buffers and ties, at most 150,000 in the limits), 120,759 routed | **no**, see below |
 | scan chains | about 16 of at most 700 flops | 16, the longest 1,111 flops; 16 of 16 flushed on the routed netlist (own check) | chain length **no** |
 | global-route overflow | none before detailed routing | 0 | yes |
-| routing | no violation | detailed route 0 markers; ECO route 52, 0 after the marker repair; sign-off routing check not ended at this writing | open |
-| DRC, LVS | clean | DRC 3 of 3 items, LVS 7 of 7 | yes |
-| sign-off | SIGNOFF PASS | not ended at this writing: 18 checks passed; electrical (slew at FF) and slack (shift-mode hold at SS) failed | **no** |
+| routing | no violation | sign-off routing 6 of 6; detailed route 0 markers; ECO route 52, 0 after the marker repair | yes |
+| DRC, LVS | clean | DRC 0 (3 of 3 items), LVS 7 of 7 | yes |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical (slew at FF) and slack (shift-mode hold at SS) fail | **no** |
 
 The planned size of 50,000 cells is missed by more than a factor of two even
 at the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
