@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/parasitics.tcl
 source flow/shift_sdc.tcl
 
 # COMMON
@@ -124,7 +125,7 @@ proc extract_routed {tag} {
   if {$restored ne $census} {
     error "routed wires not restored after extraction"
   }
-  read_spef $build/eco.$tag.spef
+  read_spef_corners $build/eco.$tag.spef
 }
 
 # CHECK SESSIONS
@@ -148,7 +149,7 @@ if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) eq "shift_list"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $build/eco.route.spef
-  read_spef $build/eco.route.spef
+  read_spef_corners $build/eco.route.spef
   read_shift_sdc_through_gates
   # Both corners: an input path into the scan chains has its least hold
   # slack at SS, where the scan clock arrives latest (Run 15: -0.44 ps at
@@ -246,7 +247,7 @@ if {[info exists ::env(ECO_CHECK)]} {
   read_db $build/[dict get {before route after eco} $tag].odb
   set ::clock_tree_built 1
   set_parasitics
-  read_spef $build/eco.$tag.spef
+  read_spef_corners $build/eco.$tag.spef
   if {$mode eq "shift"} {
     read_shift_sdc_through_gates
   } else {
@@ -312,6 +313,11 @@ if {[info exists ::env(ECO_CHECK)]} {
   if {$markers > 0} {
     puts "WARNING: the ECO route left $markers router markers ($reports/eco.drc.rpt)"
   }
+  foreach key {slew_count cap_count} {
+    if {$value(func_after,$key) > 0} {
+      puts "WARNING: $value(func_after,$key) pins over the cells' [dict get {slew_count slew cap_count capacitance} $key] limits after the ECO stage"
+    }
+  }
   exit
 }
 
@@ -329,6 +335,17 @@ set before [class_figures func]
 show_figures before $before
 save_figures func_before $before
 tee -file $reports/eco.before.timing.txt -append -quiet { report_check_types -max_slew -max_capacitance -violators }
+
+# SLEW MARGIN
+# The repairs below aim under a tighter slew limit than the cells' own
+# (ECO_SLEW_LIMIT_PS), so that a net that the marker repair routes again
+# keeps room: on Run 15 the marker repair rerouted a BUFx12 net of 83 sinks
+# that the ECO had just brought under the limit, and sign-off read 327.4 ps
+# on it at FF against 320. The timer takes the lower of this limit and the
+# cells'. The figures before and the check sessions after use the cells'
+# limits alone, as the sign-off command does.
+set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+puts "slew limit for the repairs: $::env(ECO_SLEW_LIMIT_PS) ps, [sta::max_slew_violation_count] pins over it"
 
 # PATH CELLS
 # The cells of the data part of every path to an endpoint with less slack

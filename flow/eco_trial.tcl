@@ -7,6 +7,7 @@
 #   make --eval 'eco-trial: ; $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/eco_trial.tcl' \
 #     eco-trial ECO_INPUT=build/flow/route.odb ECO_BUILD=build/eco ROUTE_THREADS=8
 source flow/setup.tcl
+source flow/parasitics.tcl
 set out $::env(ECO_BUILD)
 file mkdir $out
 read_db $::env(ECO_INPUT)
@@ -35,7 +36,7 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   set routed_spef $out/routed.spef
   write_spef $routed_spef
 }
-read_spef $routed_spef
+read_spef_corners $routed_spef
 summary "routed [now]"
 
 # ECO_GUIDES names a guide file written from the grt stage's database
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
 # With the global router in incremental mode, repair_timing stopped on
 # GRT-0703, so every net is routed globally again after repair instead.
 estimate_parasitics -placement
-read_spef $routed_spef
+read_spef_corners $routed_spef
 summary "routed, estimates under the SPEF [now]"
 set controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $controls
@@ -192,5 +193,5 @@ puts "after detailed_route [now]"
 write_db $out/eco.odb
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/eco.spef
-read_spef $out/eco.spef
+read_spef_corners $out/eco.spef
 summary "eco routed [now]"

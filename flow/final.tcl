@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/parasitics.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -45,6 +46,6 @@ write_verilog -include_pwr_gnd $build/final.pwr.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_spef_corners $build/final.spef
 report_timing_summary final
 tee -file $reports/final.area.txt -quiet { report_design_area }

@@ -181,7 +181,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/route.tcl $(FLOW_SETUP)
 # The ECO stage between them is in flow/eco.mk.
 include flow/eco.mk
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb flow/final.tcl $(FLOW_SETUP) $(FUNC_SDC)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb flow/final.tcl flow/parasitics.tcl $(FLOW_SETUP) $(FUNC_SDC)
 	$(call logged,final,$(OPENROAD_RUN) flow/final.tcl)
 
 # The DEF is streamed with the kit's cell layouts. The SRAM macros have none
