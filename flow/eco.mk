@@ -8,6 +8,10 @@ ECO_HOLD_GUARD_PS   ?= 10
 ECO_SETUP_GUARD_PS  ?= 50
 # Slew limit in ps that the repairs aim under, below the cells' 320 ps.
 ECO_SLEW_LIMIT_PS   ?= 310
+# Buffer that takes the far sinks of a net still over that limit after the
+# sizing rounds, and the most such buffers.
+ECO_SLEW_BUFFER      ?= BUFx6f
+ECO_SLEW_SPLIT_LIMIT ?= 20
 # Rounds of each kind of change, each followed by a new timing update.
 ECO_ROUNDS          ?= 6
 # Share of standard cells that may be SLVT after the swaps.
@@ -30,7 +34,7 @@ ECO_REROUTE_PINS    ?=
 # of their own after the ECO route (flow/eco.tcl, marker repair).
 ECO_MARKER_ROUNDS   ?= 3
 
-export ECO_SLEW_LIMIT_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_GUARD_PS ECO_SETUP_GUARD_PS
+export ECO_SLEW_LIMIT_PS ECO_SLEW_BUFFER ECO_SLEW_SPLIT_LIMIT ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_GUARD_PS ECO_SETUP_GUARD_PS
 export ECO_ROUNDS ECO_SLVT_SHARE_MAX ECO_SIZE_LIMIT ECO_INSERT_LIMIT ECO_ROUTE_ATTEMPTS ECO_REROUTE_PINS ECO_MARKER_ROUNDS
 export ECO_SHIFT_HOLD_CELL ECO_SHIFT_SETUP_ROOM_PS
 
@@ -45,7 +49,7 @@ eco: $(FLOW_BUILD)/eco.odb
 # print the table of both.
 # The grt stage writes its guides beside its database, grt.guides. They
 # match the netlist, unlike those the detailed router leaves in route.odb.
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_markers.tcl flow/parasitics.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_markers.tcl flow/eco_slew.tcl flow/parasitics.tcl flow/shift_sdc.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call logged,eco_shift_list,ECO_CHECK=shift_list $(OPENROAD_RUN) flow/eco.tcl)
 	$(call logged,eco,$(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call logged,eco_markers,ECO_CHECK=markers $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/parasitics.tcl
 source flow/shift_sdc.tcl
+source flow/eco_slew.tcl
 
 # COMMON
 proc now {} {
@@ -593,6 +594,11 @@ foreach goal {setup electrical} {
     if {!$kept} break
   }
 }
+
+# Nets still over the slew limit get a buffer among their far sinks
+# (flow/eco_slew.tcl).
+set slew_buffers [split_slew_nets $::env(ECO_SLEW_BUFFER) $setup_guard $::env(ECO_SLEW_SPLIT_LIMIT)]
+show_figures "slew splits, [llength $slew_buffers] buffers (split nets not yet extracted)" [class_figures func]
 
 # The buffer nearest each hold-failing endpoint becomes a delay cell of the
 # same flavour, one per path and round.
