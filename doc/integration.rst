@@ -317,9 +317,10 @@ added:
      - 1.0 mW
      - 4.0 mW
 
-The macros add 14 mW in all. In Run 14 (the clean build of 616f31e) the
-sign-off command's power check gave 80.66 mW at TT on the workload, and
-its drop check 1.01% on VDD and 0.89% on VSS. The release record gives the release's figures.
+The macros add 14 mW in all. In Run 16 (Run 15's routed database of the
+current RTL, ECO stage and after at 6d230d7) the sign-off command's power
+check gave 81.44 mW at TT on the workload, and its drop check 1.05% on VDD
+(7.37 mV) and 0.80% on VSS. The release record gives the release's figures.
 
 SRAM views
 ----------
@@ -395,9 +396,9 @@ Note the following when the views are used:
   timer leaves the model's clock-tree arcs out.
 - The capacitance of a model output pin is the block's own wire to the
   pin, and OpenROAD adds it to the load on the pin. Lumped so, the wire
-  makes the model's clock-to-output delays a little early: by up to 2.29
-  ps on ``lnk_flit_data[0]`` (at SS) on Run 14's build, where that wire's
-  own delay is about 10 ps. Setup at the chip through the model
+  makes the model's clock-to-output delays a little early: by up to 2.88
+  ps on ``lnk_flit_data[0]`` (at FF) on Run 16's build, where that wire's
+  own delay is 14.4 to 15.1 ps (the arc check's bounds at FF and SS). Setup at the chip through the model
   should keep that much margin; ``make handoff`` compares three inputs and
   three outputs of each model with the block and fails if an output is off
   by more than its wire's delay.

@@ -638,3 +638,176 @@ session on Run 15's ``route.odb`` names that SI pin at -0.6 ps beside the
 13 endpoints that the FF list had. The slew miss has no change in the flow
 yet. A new ECO stage and sign-off run would not have ended within this
 session, so none was started.
+
+Run 16 takes Run 15's routed database unchanged and runs the ECO stage
+and every step after it again at 6d230d7, then the own checks and a whole
+sign-off run (``make signoff SIGNOFF_ARGS=--record``, in a tree of its
+own, ``build`` on a copy of Run 15's build). Every input of the stages up
+to the route is the same at 6d230d7 as at 050d976; only the ECO stage, the
+final stage's parasitics and ``flow/eco_trial.tcl`` changed. The changes
+answer Run 15's two misses:
+
+- Every session that reads an extraction reads it once for each corner
+  (``flow/parasitics.tcl``, 0d76d5b). On Run 15's final database and
+  extraction, a two-corner session that read the file once, without
+  ``-corner``, gave the farthest sinks of ``net21255`` 285.7 ps of slew at
+  FF; read for each corner, the same session gives 327.4 ps, as the
+  FF-only session and the sign-off command do, and +5.7 ps as the worst
+  functional FF hold slack, as sign-off gave. On Run 15's routed
+  database, read so, 34 pins are over 320 ps (up to 353.6 ps at FF, and
+  333.9 ps at SS on the same pin), where the ECO stage had counted 28.
+- The ECO's repairs aim under 310 ps (``ECO_SLEW_LIMIT_PS``); the figures
+  before and the check sessions after use the cells' limits. A first ECO
+  session at 0d76d5b, with sizing alone, left 39 pins over 310 ps (the
+  one driver it could size, ``net21255``'s, moved one pin), and was
+  stopped during its route. A net that sizing leaves over the limit now
+  gets a BUFx6f among its far sinks, which then drives them alone
+  (``flow/eco_slew.tcl``, 6d230d7). In a trial session on Run 15's routed
+  database that split three nets and left no pin over 310 ps on placement
+  estimates.
+- Shift-mode hold endpoints are listed at SS as well as FF (0e590be).
+
+The ECO stage at 6d230d7, from 09:36 to 10:28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup, functional
+     - FF hold, functional
+     - Other
+   * - routed database, extracted (read for each corner)
+     - -2.0 ps on 3 endpoints
+     - +3.6 ps
+     - shift mode FF hold +1.8 ps; 34 slew pins over 320 ps, 48 over
+       310 ps
+   * - flavour swaps, sizing
+     - +5.7 ps
+     - +3.6 ps
+     - 16 swaps; 7 cells resized for setup and slew, 39 pins still over
+       310 ps
+   * - slew split
+     - +5.7 ps
+     - +3.6 ps
+     - one BUFx6f takes 39 of the 83 sinks of ``net21255`` (worst setup
+       slack at those sinks 238.2 ps)
+   * - delay cells
+     - +5.7 ps
+     - +5.0 ps
+     - 1 buffer made a delay cell, 6 functional delay cells; 8 shift-mode
+       endpoints listed (the APB status flop's SI pin at +0.2 ps among
+       them), 2 delay cells, 6 behind functional ones
+   * - ECO route
+     -
+     -
+     - 17 instances new, resized or moved; the router stopped once on two
+       scan-enable pins without access (DRT-1231) and routed their nets
+       again; 54 markers, then one marker-repair round of 44 nets: 0
+   * - after, extracted (``eco.summary.txt``)
+     - +5.4 ps
+     - +5.0 ps
+     - shift mode FF hold +5.0 ps; no slew or capacitance pin over the
+       cells' limits
+   * - final
+     - +5.4 ps (FF setup +190.5 ps)
+     - +5.0 ps (SS +26.6 ps)
+     - 120,755 standard cells (own SLVT check), 58.9% of the core without
+       tap and fill
+
+A session on the ECO's database and extraction in shift mode gave +15.1 ps
+as the worst hold slack at SS (a synchronizer's first stage) and +28.1 ps
+on the APB status flop's SI pin that failed in Run 15.
+
+The own checks of the same build (``build/own_checks.log``) passed 10 of
+11, with the same figures as Run 15's where the database is the same: the
+floorplan and chain checks, scan flush of 16 of 16 chains on the routed
+netlist, the routed trunk report (insertion 338.0 ps at SS and 235.7 ps at
+FF, skew across the regions 68.7 and 58.6 ps, 89.6% of 16,666 ``clk_core``
+flops behind a region gate), SLVT 3.0% of 120,755 cells, utilization 55.5%
+at the floorplan and 58.9% routed, the four-state reset check on the RTL
+and the synthesized netlist, and the lockstep comparison (4 of 4 seeds)
+with its self-test (2 of 2). The trunk report on the grt stage's database
+failed at SS as in Run 15 (366.7 ps in region SC), since that database is
+Run 15's.
+
+Run 16's sign-off run (``signoff run signoff/hiiaka_vcs.toml -D
+flow=build/flow -j 12 --out build/signoff/hiiaka_vcs --record``, from
+``make signoff``) started at 10:34 and ended at 12:44. ``make handoff`` ran
+beside it from 10:36. Its lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 120 s
+   PASS  lvs          7 of 7 items passed, 396 s
+   PASS  bench        17 of 17 items passed, 1029 s
+   PASS  crossings    6 of 6 items passed, 1051 s
+   PASS  coverage     3 of 3 items passed, 1063 s
+   PASS  grid         7 of 7 items passed, 2264 s
+   PASS  gatesim      24 of 24 items passed, 2388 s
+   PASS  drc          3 of 3 items passed, 2452 s
+   PASS  mutants      2 of 2 items passed, 2550 s
+   PASS  equiv        6 of 6 items passed, 2790 s
+   PASS  power        4 of 4 items passed, 3481 s
+   PASS  parasitics   3 of 3 items passed, 3855 s
+   PASS  electrical   13 of 13 items passed, 3856 s
+   PASS  slack        36 of 36 items passed, 3861 s
+   PASS  corners      11 of 11 items passed, 3862 s
+   PASS  macros       15 of 15 items passed, 3900 s
+   PASS  exceptions   3 of 3 items passed, 7147 s
+   PASS  constrained  19 of 19 items passed, 7148 s
+   PASS  clocks       13 of 13 items passed, 7148 s
+   PASS  sdc          24 of 24 items passed, 7155 s
+   PASS  ir           2 of 2 items passed, 7225 s
+   PASS  routing      6 of 6 items passed, 7384 s
+   FAIL  rtl          4 of 6 items passed, 7482 s
+           fail registers: 2 of 16895 registers' next states differ from the RTL: u_tag_allocator.stage_group, u_tag_allocator.stage_in_group
+           fail macros: 4 of 1532 macro inputs differ from the RTL: u_header_store.low_half/rclk, u_header_store.low_half/wclk, u_header_store.high_half/rclk, u_header_store.high_half/wclk
+           note: compared only with scan_en = 0, scan_mode = 0
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hiiaka_vcs (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both of Run 15's misses are gone. From its ``report.json``: setup +5.4 ps
+at SS, +133.7 at TT, +191.0 at FF, shift mode +1.14 ns; functional hold
++26.6 ps at SS, +12.2 at TT, +5.0 at FF; shift-mode hold +15.1 ps at SS,
++12.2 at TT, +5.0 at FF; no pin over the slew limits (worst 308.3 ps at
+FF, ``_187543_/A2``) or the capacitance limits (worst 18.8 fF); clock slew
+41.0 ps at TT; clock port skew 21.5, 18.2 and 16.6 ps at SS, TT and FF; IR
+drop 1.05% on VDD (7.37 mV) and 0.80% on VSS; 81.44 mW at TT on the
+workload; 107,354 synthesized cells (100,913 without buffers and ties) and
+120,755 placed. ``runs/signoff.csv`` holds its recorded figures.
+
+The RTL match, which passed on Run 15's final netlist, failed on Run 16's:
+
+- The final netlists of the two runs differ only in the ECO stage's cells
+  (a diff of the two ``final.v``: 6 functional and 2 shift-mode delay
+  cells and the slew buffer in Run 16 against 12 and 1 in Run 15, three
+  cells of other flavours or sizes, and fill). OpenSTA's fan-in of the 32
+  D pins of ``stage_group`` and ``stage_in_group`` on Run 16's final
+  database (4,383 cells, 1,060 start registers) holds none of them.
+- The same run's ``equiv`` check proved Run 16's final netlist equal to
+  the synthesized one, register by register (6 of 6), as Run 15's did for
+  its own; and Run 15's RTL match proved its final netlist equal to the
+  RTL.
+- The two runs paired the netlist's registers with the RTL's differently
+  (``points.txt`` in the check's folder): in Run 15 ``stage_group[0]``,
+  ``stage_in_group[0]`` and the clock gate ``u_gate_sc.clock_gate`` were
+  left without a partner; in Run 16 the first two are compared as words
+  and differ, three other region clock gates are left without a partner,
+  the header store macros' clock inputs are unmatched, 15 select
+  registers of the packer's accumulator are left without a partner, and
+  the tracker banks' ``room_for_two`` registers are undecided. The clock
+  tree, which the ECO stage does not touch, is the same in both runs.
+
+A second sign-off run on the same build (``--out
+build/signoff/hiiaka_vcs_b``) was started at 12:44 to see whether the RTL
+match gives the same verdict on the same inputs.
+
+``make handoff`` on Run 16's build (10:36 to 11:05, 4 threads, beside the
+sign-off run) wrote every hand-off view and passed each read-back check
+and the arc checks at SS, TT and FF (18 of 18 each); the largest
+clock-to-output difference between a model and the block was 2.88 ps
+(``lnk_flit_data[0]`` at FF, within its wire's 14.39 ps), and the pin order
+equalled ``doc/pin_order.rst``.

@@ -11,7 +11,7 @@ flat block, `hiiaka_vcs`, in ASAP7 at 1.25 ns (SS, 0.63 V, 100 C), with ten
 SRAM macros, 16,823 flops (to be scan flops on 16 chains), and a die of
 435.40 x 90.72 um.
 
-![Routed block, M2 to M7 (Run 15, clean build of the synthesis repair, ECO stage at 7321d80)](runs/run15_routed.png)
+![Routed block, M2 to M7 (Run 16: Run 15's routed database, ECO stage and after at 6d230d7)](runs/run16_routed.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), integration notes
@@ -20,11 +20,12 @@ review (`doc/design_review.rst`) and the Murphi models (`doc/models.rst`).
 
 ## Status
 
-**Not signed off; no release yet. Run 15, the clean `make signoff
-SIGNOFF_ARGS=--record` of the current RTL and synthesis (ECO stage at
-7321d80), ended SIGNOFF FAIL with 26 checks passing, the RTL match among
-them, and two failing: slew at FF on one net (16 pins at up to 327.4 ps
-against 320) and shift-mode hold at SS on one scan input (-0.44 ps).**
+**Not signed off; no release yet. Run 16, the ECO stage and every step
+after it at 6d230d7 on Run 15's routed database, ended SIGNOFF FAIL with
+27 checks passing and one failing: the RTL match (`rtl`), which passed on
+Run 15's final netlist, found two tag-allocator registers and the header
+store's macro clock inputs different. Every timing, slew, layout and
+function check passed. A second sign-off run on the same build is going.**
 
 The RTL was repaired at six faults found at the block's ports, each with
 a testbench case that fails on the RTL before the repair and passes after
@@ -71,43 +72,56 @@ words, whose flops the match paired wrongly. Synthesis now maps register
 arrays word by word (`flow/synth.tcl`, e7a93e4), and the netlist names all
 64 flops of each bank as the RTL does.
 
-Run 15 is the clean `make signoff SIGNOFF_ARGS=--record` of that repair
-(`runs/rtl_repairs.rst`, Layout runs): the flow of 050d976 from synthesis
-to the routed database, then the ECO stage and every step after it at
-7321d80. The first ECO route left 54 router markers; the ECO stage now
-routes the nets that markers name again in a session of its own
-(825df17, 7321d80), which cleared them. Its sign-off run (1 h 56 min) passed 26 checks, among them the RTL match
-(`rtl`, 6 of 6: the synthesis repair holds on the final netlist), lvs,
-drc, routing, clocks, ir, bench 17 of 17, gatesim 24 of 24 and equiv 6 of
-6, and failed two:
+Run 15 was the clean `make signoff SIGNOFF_ARGS=--record` of that
+repair (flow of 050d976, ECO stage and after at 7321d80). Its RTL match
+passed (6 of 6: the synthesis repair holds on the final netlist), and it
+failed two checks: slew at FF on the far sinks of one 83-sink net (327.4
+ps against 320), and shift-mode hold at SS on one scan input (-0.44 ps).
+The cause of the first was the flow's own timer: its sessions load the
+slow and the fast corner together, and they read each extraction once,
+without a corner, which left the fast corner's slew and hold off the
+sign-off command's (285.7 against 327.4 ps on that pin). The flow now
+reads each extraction for each corner (`flow/parasitics.tcl`, 0d76d5b);
+the ECO stage aims under 310 ps and gives a net that sizing leaves over
+that a buffer among its far sinks (`flow/eco_slew.tcl`, 6d230d7), and it
+lists shift-mode hold endpoints at SS as well as FF (0e590be).
 
-- `electrical`: slew at FF, in both modes, on the 16 farthest of the 83
-  sinks of `net21255` (driver `place21255`, a BUFx12 SLVT buffer), worst
-  327.4 ps against 320. The net was one of the 39 that the marker repair
-  routed again after the ECO stage's electrical repair. The flow's timer,
-  with the slow and the fast corner loaded in one session, gives that pin
-  285.7 ps at FF on the same parasitics; a session with the FF views alone
-  gives 327.0 ps, as the sign-off command does. So the flow's fast-corner
-  figures are not the FF figures while both corners share a session; its
-  slew and hold repairs at FF need sessions of their own (how far the hold
-  figures are off was not measured).
-- `slack`: hold in shift mode at SS, -0.44 ps from `scan_in[15]` to the
-  SI pin of `u_apb_registers.status_tags_in_use[2]` (1 of 35,119
-  endpoints); every other timing item passed, setup at every corner and
-  mode among them. The ECO stage listed shift-mode hold endpoints at FF
-  only; since 0e590be it lists them at SS too (not laid out yet).
+Run 16 (`runs/rtl_repairs.rst`, Layout runs) took Run 15's routed
+database, unchanged, and ran the ECO stage and every step after it again
+at 6d230d7, then `make signoff SIGNOFF_ARGS=--record`. The ECO stage
+swapped 16 cells' flavours, resized 8, split one net (39 of 83 sinks onto
+a BUFx6f) and added 6 functional and 2 shift-mode delay cells; its route
+left 54 router markers, which one round of the marker repair cleared. Its
+sign-off run (2 h 10 min) passed 27 checks, among them slack (36 of 36),
+electrical (13 of 13), lvs, drc, routing, clocks, ir, equiv (6 of 6),
+bench (17 of 17) and gatesim (24 of 24), and failed the RTL match:
 
-Both want a new ECO stage and sign-off run; none was started, since it
-would not end within this session.
+- `registers`: `u_tag_allocator.stage_group` and `stage_in_group` differ
+  from the RTL; `macros`: the clock inputs of the two header store macros
+  differ.
+- No cell that the ECO stage added or changed lies in the fan-in of those
+  registers (OpenSTA on the final database), the ECO stage touches no
+  clock net, and the same run's `equiv` proved the final netlist equal to
+  the synthesized one, register by register. Run 15's final netlist, equal
+  to the same synthesized netlist by its own `equiv`, passed the RTL match.
+  The two runs paired the netlist's registers and clock gates with the
+  RTL's differently (`points.txt` of the check).
+- The RTL match gave opposite verdicts on identical inputs once before
+  (Runs 3 and 4, `runs/make_signoff.rst`). A second whole sign-off run on
+  Run 16's build shows whether it does so here.
+
+`make handoff` on Run 16's build wrote every hand-off view and passed its
+read-back and arc checks at SS, TT and FF; the pin order equals
+`doc/pin_order.rst`.
 
 ### Targets
 
 The first rows (bench, coverage, mutants, models) come from the current
 RTL, each from the run the row names; "the landing test of 616f31e" is a
 local `make ci` of that commit (`runs/ci.rst`). Every layout and sign-off
-figure below them comes from Run 15's sign-off run (`make signoff
-SIGNOFF_ARGS=--record`, clean build of the synthesis repair, ECO stage and
-after at 7321d80) or, where the row says so, from its own checks
+figure below them comes from Run 16's sign-off run (`make signoff
+SIGNOFF_ARGS=--record` on Run 15's routed database, ECO stage and after at
+6d230d7) or, where the row says so, from its own checks
 (`build/own_checks.log` of the same build).
 
 | Target | Specification | Measured | Met |
@@ -120,11 +134,11 @@ after at 7321d80) or, where the row says so, from its own checks
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (landing test of 616f31e); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
 | Murphi models | each within 5 minutes without error | ordering 35 s, pick_credits 76 s, pick_order 192 s (27,331,840 states), no error, 4 threads (`make model` at 616f31e) | yes |
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
-| RTL match of the final netlist | proved equal | 6 of 6 items (Run 15, 4,753 s), compared with `scan_en` and `scan_mode` at 0 | yes |
+| RTL match of the final netlist | proved equal | 4 of 6 items (7,482 s): `u_tag_allocator.stage_group` and `stage_in_group` and the header store macros' clock inputs differ; compared with `scan_en` and `scan_mode` at 0. Run 15's final netlist passed 6 of 6 (Status) | **no** |
 | netlist equivalence, synthesis to final | proved equal | 6 of 6 items | yes |
-| setup, 1.25 ns, both modes | slack at least 0 | +5.4 ps at SS in functional mode; +133.9 ps at TT, +191.0 ps at FF; shift mode +1.14 ns | yes |
-| hold at SS, TT and FF, both modes | slack at least 0 | shift mode at SS -0.44 ps on 1 of 35,119 endpoints (`scan_in[15]` to an APB status flop's SI pin), +9.9 ps at TT, +5.7 at FF; functional +28.3 ps at SS, +14.7 at TT, +5.7 at FF | **no** |
-| slew and capacitance | none over | 16 pins over at FF in both modes, worst 327.4 ps against 320 (`net21255`); none at SS (worst 315.7 ps) or TT; capacitance none over (worst 18.8 fF against 23.04) | **no** |
+| setup, 1.25 ns, both modes | slack at least 0 | +5.4 ps at SS in functional mode; +133.7 ps at TT, +191.0 ps at FF; shift mode +1.14 ns | yes |
+| hold at SS, TT and FF, both modes | slack at least 0 | functional +26.6 ps at SS, +12.2 at TT, +5.0 at FF; shift mode +15.1 ps at SS, +12.2 at TT, +5.0 at FF | yes |
+| slew and capacitance | none over | none over; worst slew 308.3 ps at FF and 306.0 ps at SS against 320, worst capacitance 18.8 fF against 23.04 | yes |
 | clock slew | at most 60 ps at TT | 41.0 ps | yes |
 | clock port skew | at most 62.5 ps | 21.5 ps at SS, 18.2 at TT, 16.6 at FF | yes |
 | static IR drop | at most 2% per rail | 1.05% on VDD (7.37 mV), 0.80% on VSS | yes |
@@ -132,14 +146,14 @@ after at 7321d80) or, where the row says so, from its own checks
 | clk_core insertion delay | at most 350 ps | 338.0 ps at SS, 235.7 ps at FF (own trunk report, routed); the same report on the grt stage's database, with global-route parasitics, gave 366.7 ps at SS (region SC), and that own check failed | yes, routed |
 | clock skew across regions | at most 80 ps | 68.7 ps at SS, 58.6 ps at FF (same, routed) | yes |
 | clk_core flops behind a region gate | at least 85% | 89.6% of 16,666 (same) | yes |
-| SLVT share | at most 32% of cells | 3.0% of 120,759 (own check) | yes |
+| SLVT share | at most 32% of cells | 3.0% of 120,755 (own check) | yes |
 | utilization | 54% at the start | 55.5% at the floorplan, after the synthesis buffers are removed; 58.9% routed without tap and fill (own check) | yes |
-| cells | about 50,000 | 107,354 synthesized by the sign-off command's count, 107,364 by the synthesis report (100,913 without buffers and ties, at most 150,000 in the limits), 120,759 routed | **no**, see below |
+| cells | about 50,000 | 107,354 synthesized by the sign-off command's count, 107,364 by the synthesis report (100,913 without buffers and ties, at most 150,000 in the limits), 120,755 routed | **no**, see below |
 | scan chains | about 16 of at most 700 flops | 16, the longest 1,111 flops; 16 of 16 flushed on the routed netlist (own check) | chain length **no** |
 | global-route overflow | none before detailed routing | 0 | yes |
-| routing | no violation | sign-off routing 6 of 6; detailed route 0 markers; ECO route 52, 0 after the marker repair | yes |
+| routing | no violation | sign-off routing 6 of 6; detailed route 0 markers; ECO route 54, 0 after the marker repair | yes |
 | DRC, LVS | clean | DRC 0 (3 of 3 items), LVS 7 of 7 | yes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical (slew at FF) and slack (shift-mode hold at SS) fail | **no** |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; the RTL match fails | **no** |
 
 The planned size of 50,000 cells is missed by more than a factor of two even
 at the smallest `FUNCTIONS`. The flit packer (a 20-DW shifter into a 59-DW
@@ -208,7 +222,8 @@ Known weaknesses:
   queues for the credit hold (bf1169d); at 6 every run failed, and the cause
   was a Verilator fault in the model's array of queue lists at a size that is not a power of two; the lists are now sized for 8 functions and a private build at 6 passes all 12 runs.
 - The ECO stage's route can end with markers in the router's own report
-  (28 in Run 10, none in Run 14, 54 in Run 15 before the marker repair),
+  (28 in Run 10, none in Run 14, 54 in Runs 15 and 16 before the marker
+  repair),
   and it can stop on a pin without access (DRT-1231) before it routes that
   net again. The marker repair (825df17) routes the named nets again, kept
   ones too, but not clock nets; markers that it leaves make the stage warn
@@ -217,6 +232,17 @@ Known weaknesses:
 - The ECO stage's shift-mode delay cells are placed from a list made on
   the routed database before the functional changes, one cell per
   endpoint, and are judged only by the check session after the route.
+  Its slew buffers stand at the centroid of the far sinks; the session
+  that places them times the split nets without parasitics, so only the
+  check session after the route judges them.
+- Stage figures at FF in the run records before 0d76d5b come from
+  sessions that read the extraction once for both corners; they are not
+  the FF figures (Run 15: 285.7 against 327.4 ps of slew on one pin). The
+  sign-off figures in the records are not affected.
+- The sign-off RTL match pairs the netlist's registers and clock gates
+  with the RTL's by its own rules, and the pairing has differed between
+  netlists that its `equiv` check proves equal register by register (Runs
+  15 and 16), and between runs on identical inputs (Runs 3 and 4).
 - The `fab_tx_ready` path is about 45 logic levels after the register
   `granule_release_valid`. Placement decides whether it meets 1.25 ns at
   SS: in Run 14 it stood at -13.4 ps at global route together with
@@ -228,11 +254,12 @@ Known weaknesses:
   ECO stage.
 - The payload macros' clock pins hang at the end of long leaf nets; the
   clock-tree stage puts a buffer beside each. Hold is met with little to
-  spare at FF (5.1 ps in both modes at the end of Run 15's flow), so a
+  spare at FF (5.0 ps in both modes in Run 16's sign-off), so a
   parent's flat timing (4 to 6 ps worse than the block alone, by the
   sign-off tool's notes) may find misses.
 - The own clock trunk report on the grt stage's database, with
-  global-route parasitics, failed in Run 15: insertion 366.7 ps at SS in
+  global-route parasitics, failed in Runs 15 and 16 (one grt database):
+  insertion 366.7 ps at SS in
   region SC (350.3 and 350.6 ps in QM and PK), over the 350 ps bound, and
   skew 78.3 ps across regions. The routed report of the same run passes
   (338.0 ps, 68.7 ps), as does the sign-off clock check; the estimate is
@@ -274,7 +301,7 @@ a sign-off. ASAP7 comes from `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make ci` | the landing test (`scripts/ci_tests.sh`, in `build/ci`): lint, bench, coverage and mutants through `signoff` beside synthesis, the reset check and the checks' self-tests, global placement alone (`make global-place`) and scan stitching, `signoff --early` on the globally placed database, the floorplan, chain and scan flush checks, and the lockstep comparison of the scan-stitched netlist with the RTL and its own test; 1,051 s on the last hosted landing, 1,204 s locally on a loaded machine, the mutation check being the longest step (`runs/ci.rst`) |
 | `make bench`, `make coverage`, `make mutants` | the sign-off tool's bench, coverage and mutation checks |
-| `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `eco`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left; `eco` repairs the routed database by flavour swaps, sizing and a few delay cells, routes only the changed nets, and then routes again every signal net that a router marker names, for up to `ECO_MARKER_ROUNDS` rounds |
+| `make place`, `scan`, `cts`, `shift-hold`, `grt`, `route`, `eco`, `final`, `gds` | each flow stage into `build/flow/` (or `FLOW_BUILD`), with the stages before it; `shift-hold` repairs hold in shift mode with the shift constraints alone; `grt` routes globally with the most critical nets first, repairs, and routes the repaired nets incrementally, in up to `GRT_ROUNDS` rounds until no overflow is left; `eco` repairs the routed database by flavour swaps, sizing, a buffer among the far sinks of a net still over its slew limit and a few delay cells, routes only the changed nets, and then routes again every signal net that a router marker names, for up to `ECO_MARKER_ROUNDS` rounds |
 | `make own-checks` | the project's own checks: floorplan and chains, scan flush, clock trunk report at SS and FF on the routed and on the global-route database, SLVT share, utilization, four-state reset simulation on RTL and netlist, and the lockstep comparison of the routed netlist with the RTL (`make rtl-lockstep`) with its own test (`make rtl-lockstep-selftest`) |
 | `make signoff` | every stage to GDS, the layout picture (`make layout-image`), then the own checks (log in `build/own_checks.log`) beside `signoff run signoff/hiiaka_vcs.toml -D flow=$(FLOW_BUILD) -j 12 $(SIGNOFF_ARGS)`; it exits non-zero when the verdict is SIGNOFF FAIL or any own check fails; after a change that moves the recorded figures, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, every hand-off view from the final database into `build/flow/handoff`, each read back once: GDS, LEF abstract, Liberty at SS, TT and FF (each compared with the block's own port timing), netlists with and without supplies, SPEF per corner, stand-alone SDC for both modes, and the pin order (`make pin-order` copies it to `doc/pin_order.rst`; `runs/handoff.rst`); about 41 minutes at 4 threads |
