@@ -803,7 +803,10 @@ The RTL match, which passed on Run 15's final netlist, failed on Run 16's:
 
 A second sign-off run on the same build (``--out
 build/signoff/hiiaka_vcs_b``) was started at 12:44 to see whether the RTL
-match gives the same verdict on the same inputs.
+match gives the same verdict on the same inputs, and stopped at 12:47,
+after its first five checks, because the RTL must change again for the
+claim rule (README, Status). So whether the verdict depends on the run
+here is not known.
 
 ``make handoff`` on Run 16's build (10:36 to 11:05, 4 threads, beside the
 sign-off run) wrote every hand-off view and passed each read-back check

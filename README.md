@@ -25,7 +25,32 @@ after it at 6d230d7 on Run 15's routed database, ended SIGNOFF FAIL with
 27 checks passing and one failing: the RTL match (`rtl`), which passed on
 Run 15's final netlist, found two tag-allocator registers and the header
 store's macro clock inputs different. Every timing, slew, layout and
-function check passed. A second sign-off run on the same build is going.**
+function check passed. The RTL has a further throughput defect, not yet
+repaired (below), so it will change and be laid out again.**
+
+While one channel can't send, the other channels' payload slows to 10.7
+to 21.3 bytes a cycle. A channel whose heads can't be picked (posted
+writes without partner credits, or non-posted requests with every tag in
+use) keeps claiming until it holds its reserve of 4 and all 48 shared
+granules. Every other channel is then ready only while it holds no
+granule, and moves one TLP per claim-to-release round trip: 16-DW
+completions with RO flow at 10.67 bytes a cycle in and out, 64-DW ones at
+21.33, at every `FUNCTIONS`. The repair is a larger reserve per channel
+out of the same 64 granules, and its size is a trade. Measured with the
+bench as it stands, at `FUNCTIONS` = 4 (private runs, not committed):
+
+| Reserve, shared | Weighted shares, four posted queues under backpressure | Workload windows, bytes in and out |
+| --- | --- | --- |
+| 4, 48 (now) | within 0.05 | 64.00 and 64.00 |
+| 16, 0 | 0.198, 0.269, 0.267, 0.267 against 0.1 to 0.4 (fails) | 64.00 and 64.00 |
+| 12, 16 | 0.103, 0.207, 0.312, 0.378 | 64.00 and 64.00 |
+| 14, 8 | 0.105, 0.208, 0.316, 0.370 | 63.98 in after a stall (fails) |
+
+The bench's claim checks (cases R2 and P2, the stall windows' occupancy
+floor) and its reference model follow the sizes and must change with
+them, and the stalled-channel cases must be run on the chosen sizes.
+
+
 
 The RTL was repaired at six faults found at the block's ports, each with
 a testbench case that fails on the RTL before the repair and passes after
@@ -108,7 +133,8 @@ bench (17 of 17) and gatesim (24 of 24), and failed the RTL match:
   RTL's differently (`points.txt` of the check).
 - The RTL match gave opposite verdicts on identical inputs once before
   (Runs 3 and 4, `runs/make_signoff.rst`). A second whole sign-off run on
-  Run 16's build shows whether it does so here.
+  Run 16's build was started and stopped after three minutes, since the
+  RTL must change again.
 
 `make handoff` on Run 16's build wrote every hand-off view and passed its
 read-back and arc checks at SS, TT and FF; the pin order equals
@@ -127,7 +153,7 @@ SIGNOFF_ARGS=--record` on Run 15's routed database, ECO stage and after at
 | Target | Specification | Measured | Met |
 | --- | --- | --- | --- |
 | picks per cycle, sustained workload | at least 1.0 | 1.0, the least of six windows: mixed, posted, one-granule TLPs after a 100-cycle link stall, tagged reads with completions, mixed 16 to 64-DW and 48-DW TLPs after a stall (bench `test=workload`, landing test of 616f31e) | yes |
-| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes, the least of the windows with payload (same) | yes |
+| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes, the least of the windows with payload (same); while one channel can't send, completions flow at 10.67 to 21.33 bytes a cycle (Status) | **no** |
 | pick to south edge, uncontended | at most 7 cycles | 7, the most over lone TLPs of 1 to 4 granules (bench `test=latency`, same) | yes |
 | completion south to north | at most 6 cycles | 5 (same) | yes |
 | bench coverage | 90% of lines and branches | 100% of lines (996) and branches (423), no exclusion (landing test of 616f31e) | yes |
