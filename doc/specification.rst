@@ -41,9 +41,9 @@ otherwise.
      - 256 bytes, 4 granules, 64 DW
      - two 1,024-bit beats
    * - granule reserve
-     - 4 per channel, 16 in all
-     - one largest payload each; 48 granules are shared, so claims stay
-       within 64
+     - 12 per channel, 48 in all
+     - three largest payloads in flight each; 16 granules are shared, so
+       claims stay within 64
    * - tags
      - 1,024
      - four 256-word tracker banks, bank = ``tag[1:0]``
@@ -262,30 +262,40 @@ not wait for the packer's choice. A half that is then neither read nor
 written does a read that nothing takes.
 
 Granules are claimed for a whole TLP when its first beat is taken, by
-channel. A claim of ``n`` granules by channel ``c`` is allowed when the
-granules in use beyond each channel's reserve of 4 stay within the 48
-shared ones::
+channel. Each channel has a reserve of 12 granules, and 16 more are
+shared. A claim of ``n`` granules by channel ``c`` is allowed when the
+granules in use beyond each channel's reserve stay within the shared
+ones::
 
-    sum over c' != c of max(used[c'] - 4, 0) + max(used[c] + n - 4, 0) <= 48
+    sum over c' != c of max(used[c'] - 12, 0) + max(used[c] + n - 12, 0) <= 16
 
-The ready rule asks for ``n`` = 4. So a channel that holds no granules can
-always take a largest TLP, however many the other channels, stalled on
-credits, hold. One that holds some needs as many shared granules free. The physical granules are taken at the write, and
-a granule's claim ends on the edge that returns it to the free list.
+The ready rule asks for ``n`` = 4. The physical granules are taken at the
+write, and a granule's claim ends on the edge that returns it to the free
+list.
+
+A channel whose heads can't be picked (no partner credits, every tag in
+use) keeps what it has claimed, up to its reserve and the shared
+granules. Every other channel still has its own 12, which keep three
+largest TLPs in flight, so its payload flows at 64 bytes a cycle.
+A reserve of 4 would leave them one TLP per claim-to-release round
+trip. A channel alone can hold 28 granules, which keeps the queues
+of one channel backlogged for weighted round robin under link
+backpressure. A reserve of 16 and none shared left four queues of one
+channel without enough TLPs for their weighted shares, and a reserve of
+14 with 8 shared lost a granule's worth of input after a link stall.
 
 Every granule that is written and not yet returned, or waiting to be
-written, is claimed, and claims stay within the 48 shared and 4 x 4
-reserved granules, 64 in all. So while a granule waits in the ingress
-register, at most 63 are in use and each half has a free granule. The
-packer reads any granule of either half, and the write never waits.
+written, is claimed, and claims stay within 4 x 12 reserved and 16 shared
+granules, 64 in all. So while a granule waits in the ingress register, at
+most 63 are in use and each half has a free granule. The packer reads any
+granule of either half, and the write never waits.
 
 We keep the claims to one half's worth because of throughput. At full load
 a granule is read and another written in every cycle, so the write always
 goes to the half not read, and nothing steers the fill of the halves. With
 claims up to the whole pool, a backlog after a link stall fills one half
 while the packer's next granule lies in the other, and that read must
-wait. The 64 still hold a largest TLP per channel and a shared backlog of
-48 granules.
+wait.
 
 Tracker banks
 ~~~~~~~~~~~~~

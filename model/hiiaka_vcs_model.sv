@@ -9,8 +9,8 @@ package hiiaka_vcs_model_pkg;
   localparam int WEIGHT_SLOTS = 4;                // 0x010 to 0x01C, room for 8 functions
   localparam int TAGS = 1024;
   localparam int CHANNELS = 4;
-  localparam int RESERVE_GRANULES = 4;            // per channel
-  localparam int SHARED_GRANULES = 48;
+  localparam int RESERVE_GRANULES = 12;           // per channel
+  localparam int SHARED_GRANULES = 16;
 
   // A grant counts against a debit only when it was taken at least this many
   // edges before the beat that carries the debited TLP. Port register, counter
@@ -318,10 +318,17 @@ package hiiaka_vcs_model_pkg;
     endfunction
 
     function bit claim_allowed(int channel, int granules);
+      int used[CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) used[c] = queued_granules(c);
+      return claim_fits(used, channel, granules);
+    endfunction
+
+    // rule on given claims
+    function bit claim_fits(int used[CHANNELS], int channel, int granules);
       int beyond = 0;
       for (int c = 0; c < CHANNELS; c++) begin
-        int used = queued_granules(c) + (c == channel ? granules : 0);
-        if (used > RESERVE_GRANULES) beyond += used - RESERVE_GRANULES;
+        int claimed = used[c] + (c == channel ? granules : 0);
+        if (claimed > RESERVE_GRANULES) beyond += claimed - RESERVE_GRANULES;
       end
       return beyond <= SHARED_GRANULES;
     endfunction

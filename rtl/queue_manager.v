@@ -59,7 +59,8 @@ module queue_manager #(
     localparam Q       = 4 * FUNCTIONS;
     localparam ENTRIES = 4 * Q;
     localparam ENTRY_BITS = (FUNCTIONS > 4) ? 7 : 6;
-    localparam [8:0] SHARED = 9'd48;
+    localparam [8:0] SHARED  = 9'd16;
+    localparam [3:0] RESERVE = 4'd12;
 
     // HELPER FUNCTIONS
 
@@ -243,7 +244,7 @@ module queue_manager #(
 
     reg  [31:0] used_released;
     reg  [8:0]  over_total;
-    reg  [11:0] reserve_used;           // min(used, 4) per channel
+    reg  [15:0] reserve_used;           // min(used, RESERVE) per channel
     reg  [19:0] fits;                   // bit 5c+d: channel c can still take 4 after its sum grows by d
     reg  [79:0] claim_fits;             // bit 20c+5t+a: the same after a claim of a by channel t
     reg  [19:0] claim_select;
@@ -251,7 +252,7 @@ module queue_manager #(
     reg  [3:0]  room_claim;
     reg  [7:0]  used_value;
     reg  [8:0]  base;
-    reg  [2:0]  reserve_left;
+    reg  [3:0]  reserve_left;
     integer     growth;
     integer c;
     integer t;
@@ -265,28 +266,28 @@ module queue_manager #(
             if (granule_release_valid && granule_release_channel == c[1:0] && used_value != 8'd0)
                 used_value = used_value - 8'd1;
             used_released[8*c +: 8] = used_value;
-            if (used_value > 8'd4) begin
-                over_total = over_total + {1'b0, used_value} - 9'd4;
-                reserve_used[3*c +: 3] = 3'd4;
+            if (used_value > {4'd0, RESERVE}) begin
+                over_total = over_total + {1'b0, used_value} - {5'd0, RESERVE};
+                reserve_used[4*c +: 4] = RESERVE;
             end else begin
-                reserve_used[3*c +: 3] = used_value[2:0];
+                reserve_used[4*c +: 4] = used_value[3:0];
             end
         end
 
         for (c = 0; c < 4; c = c + 1) begin
-            base = over_total + {6'd0, reserve_used[3*c +: 3]};
+            base = over_total + {5'd0, reserve_used[4*c +: 4]};
             for (d = 0; d < 5; d = d + 1)
-                fits[5*c + d] = base + d[8:0] <= SHARED;
+                fits[5*c + d] = base + d[8:0] + 9'd4 <= SHARED + {5'd0, RESERVE};
             room_idle[c] = fits[5*c];
         end
 
         // A claim of a granules by channel t adds a to its own sum and
         // spills max(a - reserve_left, 0) into the shared pool for the others.
         for (t = 0; t < 4; t = t + 1) begin
-            reserve_left = 3'd4 - reserve_used[3*t +: 3];
+            reserve_left = RESERVE - reserve_used[4*t +: 4];
             for (a = 0; a < 5; a = a + 1) begin
-                if (a > {29'd0, reserve_left})
-                    growth = a - {29'd0, reserve_left};
+                if (a > {28'd0, reserve_left})
+                    growth = a - {28'd0, reserve_left};
                 else
                     growth = 0;
                 for (c = 0; c < 4; c = c + 1)

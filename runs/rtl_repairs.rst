@@ -292,6 +292,74 @@ before.
 Not run: detailed routing, the ECO stage and sign-off of either trial, the
 own checks, and gate-level simulation of the repaired RTL.
 
+Stalled channels
+----------------
+
+With a reserve of 4 granules per channel and 48 shared, a channel whose
+heads can't be picked kept claiming until it held 52. Every other channel
+was then ready only while it held no granule. In the bench's new windows
+(``test=workload``, seed 1) the completions flowed at 10.67 bytes a cycle
+with the posted channel out of credits (16-DW completions), 21.33 with
+64-DW completions, and 10.67 with every tag in use, at ``FUNCTIONS`` = 4,
+6 and 8 (6 and 8 in private builds of the bench as it was).
+
+Each channel now has a reserve of 12 and 16 are shared, still 64 in all
+(960a6d1 is the commit before). Four sizes were tried with the bench as it
+was, at ``FUNCTIONS`` = 4, before its claim checks followed the sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserve, shared
+     - Weighted shares, four posted queues (0.1 to 0.4, within 0.05)
+     - Workload windows, bytes a cycle
+   * - 4, 48
+     - pass
+     - 64.00 in and out
+   * - 16, 0
+     - 0.198, 0.269, 0.267, 0.267 (fail)
+     - 64.00 in and out
+   * - 14, 8
+     - 0.105, 0.208, 0.316, 0.370
+     - 63.98 in after a stall (fail)
+   * - 12, 16
+     - 0.103, 0.207, 0.312, 0.378
+     - 64.00 in and out
+
+A reserve of 16 leaves one channel too few granules to keep its queues
+backlogged, so the picks follow the arrivals rather than the weights. The
+bench's reference model now takes the two sizes as constants, and cases
+R2 and P2 and the stall windows' occupancy floor derive their expected
+figures from them. On the repaired RTL, at ``FUNCTIONS`` = 4 (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Before (bytes a cycle in, out)
+     - After
+   * - posted channel out of credits, 16-DW completions
+     - 10.67, 10.67
+     - 64.00, 64.00
+   * - the same, 64-DW completions
+     - 21.33, 21.33
+     - 64.00, 64.00
+   * - every tag in use, 16-DW completions
+     - 10.67, 10.67
+     - 64.00, 64.00
+   * - stall, mixed sizes (occupancy mean against floor)
+     - 64.00, 64.00
+     - 64.00, 64.00 (55.3 against 51.0)
+   * - stall, 48 DW
+     - 64.00, 64.00
+     - 64.00, 64.00 (56.3 against 51.0)
+
+The weighted shares there were 0.103, 0.207, 0.312 and 0.378. R2 held 10
+TLPs of 256 bytes in two stalled channels and took 9 one-granule TLPs into
+a channel at its reserve, P2 16 TLPs holding 64 granules, each as the
+model expected. The new windows were not run at ``FUNCTIONS`` = 6 or 8 on
+the repaired RTL, and the RTL is not laid out yet.
+
 Layout runs of the repaired RTL
 -------------------------------
 

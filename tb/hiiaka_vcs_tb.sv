@@ -170,6 +170,7 @@ module hiiaka_vcs_tb;
   int traffic_pointer;
   int traffic_payload = 16;
   bit traffic_granule_mix;                         // payload of 16, 32, 48 or 64 DW at random
+  int channel_payload[CHANNELS] = '{-1, -1, -1, -1}; // at 0 or above, overrides the payload for that channel
   bit traffic_relaxed;
   bit traffic_id_based;
   int traffic_max_payload = 64;
@@ -270,6 +271,7 @@ module hiiaka_vcs_tb;
   bit measure_pick_to_flit;
   int pick_to_flit_max = -1;
   bit record_window;
+  bit [CHANNELS-1:0] window_channels = '1;
   longint window_emit_edge[$];
   int window_emit_position[$];
   int window_emit_bytes[$];
@@ -482,7 +484,7 @@ module hiiaka_vcs_tb;
     if (!lost) begin
       done = model.take_beat(t, first, last, fab_tx_data, edge_now);
       if (first) granules_held += t.granules();
-      if (first && record_window) begin
+      if (first && record_window && window_channels[t.channel]) begin
         window_take_edge.push_back(edge_now);
         window_take_bytes.push_back(4 * t.payload_dws());
       end
@@ -573,7 +575,7 @@ module hiiaka_vcs_tb;
           continue;
         traffic_left--;
         if (traffic_mode == TRAFFIC_ROTATE)
-          present(make_tlp(q / 4, q % 4, traffic_size(), traffic_four_dw, traffic_relaxed, traffic_id_based,
+          present(make_tlp(q / 4, q % 4, traffic_size(q % 4), traffic_four_dw, traffic_relaxed, traffic_id_based,
                            traffic_four_dw ? $urandom_range(traffic_read_max, 1) : 1), 0);
         else present(random_tlp(q), 0);
         return;
@@ -581,7 +583,8 @@ module hiiaka_vcs_tb;
     end
   endfunction
 
-  function automatic int traffic_size();
+  function automatic int traffic_size(int channel);
+    if (channel_payload[channel] >= 0) return channel_payload[channel];
     return traffic_granule_mix ? 16 * $urandom_range(4, 1) : traffic_payload;
   endfunction
 
@@ -595,7 +598,7 @@ module hiiaka_vcs_tb;
     if (ready_queues.size() == 0) return;
     q = ready_queues[$urandom_range(ready_queues.size() - 1, 0)];
     traffic_left--;
-    present(make_tlp(q / 4, q % 4, traffic_size(), traffic_four_dw, traffic_relaxed, traffic_id_based, 1), 0);
+    present(make_tlp(q / 4, q % 4, traffic_size(q % 4), traffic_four_dw, traffic_relaxed, traffic_id_based, 1), 0);
   endfunction
 
   function automatic void check_ready_bits();
@@ -626,6 +629,25 @@ module hiiaka_vcs_tb;
     for (int q = 0; q < QUEUES; q++)
       ready[q] = weight_of[q] != 0 && model.queue[q].size() < 4 && model.claim_allowed(q % 4, 4);
     return ready;
+  endfunction
+
+  // 256-byte TLPs that stalled channels hold once the rule and their
+  // entries stop them, taking turns. With more than two channels the total
+  // can depend on the order in which they fill.
+  function automatic int stalled_tlps(bit [3:0] channels);
+    int used[CHANNELS] = '{default: 0};
+    int tlps = 0;
+    bit grew = 1;
+    while (grew) begin
+      grew = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && used[c] < 4 * 4 * FUNCTIONS && model.claim_fits(used, c, 4)) begin
+          used[c] += 4;
+          tlps++;
+          grew = 1;
+        end
+    end
+    return tlps;
   endfunction
 
   // Queued granules can only overstate the claims, so a queue that the rule
@@ -719,7 +741,7 @@ module hiiaka_vcs_tb;
     tlp t = model.emit(flit_dws, flit_first_edge);
     if (t == null) return;
     granules_held -= t.granules();
-    if (record_window) begin
+    if (record_window && window_channels[t.channel]) begin
       window_emit_edge.push_back(flit_first_edge);
       window_emit_position.push_back(flit_first_position);
       window_emit_bytes.push_back(4 * t.payload_dws());
@@ -1477,22 +1499,27 @@ module hiiaka_vcs_tb;
   // loss.
   //
   // The window counts only if the claim rule holds the ingress back. With k
-  // channels loaded past their reserves, the rule lets a queue be ready while
-  // at most 44 + 4k granules are claimed. A take of n then lifts the claims
-  // to 43 + 4k + n, as a granule is released on the same edge, and one read
-  // per edge brings them down again. The claims then average 44 + 4k + d,
-  // where d is the mean number of granules that follow a granule in its TLP.
-  // The occupancy here runs from a TLP's first beat to its last DW on
-  // lnk_flit, so it also holds the granules already read. A claim ends on the
-  // edge that loads the reorder buffer, 4 edges before the earliest lnk_flit
-  // transfer, and each granule also waits for the later ones of its TLP,
-  // which adds 4 + d. A lower mean than 48 + 4k + 2d means that entries or
-  // traffic held the ingress back.
+  // loaded channels, reserves of R and S shared granules, the rule closes
+  // every loaded queue only when at least H = R + S + (k - 1)(R - 3)
+  // granules are claimed. That least split has one channel holding all
+  // shared granules and every other one 3 below its reserve, where the
+  // ready rule's 4 no longer fit. A queue is therefore ready while H - 1
+  // are claimed, a take of n lifts the claims to H - 2 + n, as a granule is
+  // released on the same edge, and one read per edge brings them down
+  // again. The claims then average at least H - 1 + d, where d is the mean
+  // number of granules that follow a granule in its TLP. The occupancy here
+  // runs from a TLP's first beat to its last DW on lnk_flit, so it also
+  // holds the granules already read. A claim ends on the edge that loads
+  // the reorder buffer, 4 edges before the earliest lnk_flit transfer, and
+  // each granule also waits for the later ones of its TLP, which adds
+  // 4 + d. A lower mean than H + 3 + 2d means that entries or traffic held
+  // the ingress back.
   task automatic run_stall_window(string phase, output real bytes_in, output real bytes_out);
     real pick_rate;
     real occupancy_mean;
     real occupancy_floor;
     real later_mean;
+    int held_claims;
     bit [3:0] loaded = 0;
     longint granules = 0;
     longint later = 0;
@@ -1531,7 +1558,8 @@ module hiiaka_vcs_tb;
         later += n * (n - 1) / 2;
       end
     later_mean = granules > 0 ? real'(later) / real'(granules) : 0.0;
-    occupancy_floor = 48.0 + 4.0 * $countones(loaded) + 2.0 * later_mean;
+    held_claims = RESERVE_GRANULES + SHARED_GRANULES + ($countones(loaded) - 1) * (RESERVE_GRANULES - 3);
+    occupancy_floor = real'(held_claims + 3) + 2.0 * later_mean;
     occupancy_mean = real'(occupancy_sum) / real'(occupancy_cycles);
     $display("%s: granules taken and not yet sent over edges %0d to %0d, peak %0d, mean %0.2f, floor %0.2f for %0d channels",
              phase, from_edge, to_edge, occupancy_peak, occupancy_mean, occupancy_floor, $countones(loaded));
@@ -1548,13 +1576,86 @@ module hiiaka_vcs_tb;
     wait_cycles(8);
   endtask
 
+  // Completions with RO beside 64-DW TLPs of a channel that can't send,
+  // either posted writes on 2 header and 32 data credits that never come
+  // back, or non-posted writes once every tag is in use. Only the completion
+  // channel is recorded, so that a late take of the stuck channel can't count
+  // as completion bytes.
+  task automatic run_blocked_window(string phase, int blocked, int completion_dws, output real bytes_in,
+                                    output real bytes_out);
+    real pick_rate;
+    longint from_edge, to_edge;
+    int n = 0;
+    traffic_relaxed = 1;
+    channel_payload[blocked] = 64;
+    channel_payload[COMPLETION] = completion_dws;
+    window_channels = 1 << COMPLETION;
+
+    // load until the channel is stuck
+    if (blocked == POSTED) begin
+      fc_withhold[POSTED] = 1;
+      set_credits(POSTED, 2, 32);
+      send_init(POSTED);
+      wait_cycles(8);
+
+      // Writes are queued for every entry, functions in turn, so that every
+      // posted queue still holds some once the claims stop the ingress.
+      for (int slot = 0; slot < 4; slot++)
+        for (int f = 0; f < FUNCTIONS; f++) void'(send(make_tlp(f, POSTED, 64, 0, 1)));
+      use_queues(4'b0101);
+      start_window();
+      traffic_mode = TRAFFIC_READY;
+      traffic_left = 100000;
+      wait_cycles(500);
+    end else begin
+      cpl_hold = 1;
+      use_queues(4'b0010);
+      traffic_mode = TRAFFIC_READY;
+      traffic_left = 100000;
+      while (model.tags_outstanding < TAGS && n < 8000) begin
+        wait_cycles(1);
+        n++;
+      end
+      if (model.tags_outstanding < TAGS)
+        fail($sformatf("%s: %0d tags in use after %0d cycles, expected 1,024", phase, model.tags_outstanding, n));
+      use_queues(4'b0110);
+      start_window();
+      wait_cycles(200);
+    end
+
+    // window
+    from_edge = edge_now;
+    wait_cycles(3000);
+    to_edge = edge_now;
+    traffic_left = 0;
+
+    // let the stuck channel go
+    if (blocked == POSTED) begin
+      fc_withhold[POSTED] = 0;
+      withheld_header[POSTED] = 0;
+      withheld_data[POSTED] = 0;
+      set_credits(POSTED, 0, 0, 1, 1);
+      send_init(POSTED);
+    end else begin
+      release_all_held();
+    end
+    drain(6000);
+    record_window = 0;
+    traffic_mode = TRAFFIC_NONE;
+    traffic_relaxed = 0;
+    channel_payload = '{-1, -1, -1, -1};
+    window_channels = '1;
+    measure_window(phase, from_edge, to_edge, 1, 0, pick_rate, bytes_in, bytes_out);
+  endtask
+
   // At 4 functions the unordered writes (payload, no ordering wait) are
   // loaded as well, so the bound there takes three reserves.
   localparam bit [3:0] STALL_CHANNELS = FUNCTIONS > 4 ? 4'b0101 : 4'b1101;
 
   task automatic test_workload();
-    real rate[4], bytes_in[6], bytes_out[6];
-    string names[6] = '{"mixed", "posted", "stall", "tagged", "stall_sizes", "stall_48"};
+    real rate[4], bytes_in[9], bytes_out[9];
+    string names[9] = '{"mixed", "posted", "stall", "tagged", "stall_sizes", "stall_48", "posted_blocked",
+                        "posted_blocked_64", "tags_blocked"};
     real rate_min, in_min, out_min;
     longint from_edge, to_edge;
     set_credits(POSTED, 0, 0, 1, 1);
@@ -1636,10 +1737,20 @@ module hiiaka_vcs_tb;
     traffic_payload = 48;
     run_stall_window(names[5], bytes_in[5], bytes_out[5]);
 
+    start_case("16-DW completions with RO beside 64-DW posted writes out of credits");
+    run_blocked_window(names[6], POSTED, 16, bytes_in[6], bytes_out[6]);
+
+    start_case("64-DW completions with RO beside 64-DW posted writes out of credits");
+    run_blocked_window(names[7], POSTED, 64, bytes_in[7], bytes_out[7]);
+
+    start_case("16-DW completions with RO beside 64-DW non-posted writes with every tag in use");
+    infinite_credits();
+    run_blocked_window(names[8], NON_POSTED, 16, bytes_in[8], bytes_out[8]);
+
     rate_min = rate[0];
     in_min = bytes_in[0];
     out_min = bytes_out[0];
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 9; i++) begin
       if (i < 4 && rate[i] < rate_min) rate_min = rate[i];
       if (i != 3 && bytes_in[i] < in_min) in_min = bytes_in[i];
       if (i != 3 && bytes_out[i] < out_min) out_min = bytes_out[i];
@@ -2488,12 +2599,14 @@ module hiiaka_vcs_tb;
     wait_cycles(300);
     traffic_left = 0;
     wait_cycles(20);
-    $display("R2: %0d TLPs of 256 bytes held by stalled channels", model.queued_total());
-    // Two channels stop claiming at 48 shared plus 2 x 4 reserved granules,
-    // which leaves only the empty posted and non-posted channels open.
-    if (model.queued_total() != 14)
-      fail($sformatf("R2: %0d TLPs of 256 bytes held, expected 14 with the shared granules full",
-                     model.queued_total()));
+    $display("R2: %0d TLPs of 256 bytes held by stalled channels, %0d expected", model.queued_total(),
+             stalled_tlps(4'b1100));
+    // Both stalled channels stop once their claims beyond the reserves fill
+    // the shared granules, which leaves only the empty posted and non-posted
+    // channels open.
+    if (model.queued_total() != stalled_tlps(4'b1100))
+      fail($sformatf("R2: %0d TLPs of 256 bytes held, expected %0d with the shared granules full",
+                     model.queued_total(), stalled_tlps(4'b1100)));
     if (fab_tx_ready != ready_by_claims())
       fail($sformatf("R2: fab_tx_ready %04h with the shared granules full, expected %04h", fab_tx_ready,
                      ready_by_claims()));
@@ -2518,20 +2631,32 @@ module hiiaka_vcs_tb;
     wait_sent(second_write, 60, "R2 posted write");
 
     // With the shared granules full, a channel that holds none is ready, and
-    // the ready rule asks for 4, so its reserve admits exactly one TLP even
-    // when that TLP is a single granule. Queue 4 is still closed here.
+    // the ready rule asks for 4, so its reserve admits RESERVE_GRANULES - 3
+    // one-granule TLPs. Every open queue is offered a TLP for each of its
+    // entries, more than the rule admits, so that a rule asking for 1 would
+    // show. Queue 4 is still closed here.
     start_case("R2 one-granule TLPs of an empty channel with the shared granules full");
     for (int c = POSTED; c <= NON_POSTED; c++) begin
       tlp list[$];
       int held;
+      int admitted = 0;
+      int used[CHANNELS];
       stall_channel(c, 0);
-      for (int f = 0; f < FUNCTIONS; f++)
-        if (f != 1) list.push_back(send(make_tlp(f, c, 16)));
+      for (int k = 0; k < CHANNELS; k++) used[k] = model.queued_granules(k);
+      while (admitted < 4 * (FUNCTIONS - 1) && model.claim_fits(used, c, 4)) begin
+        used[c]++;
+        admitted++;
+      end
+      for (int slot = 0; slot < 4; slot++)
+        for (int f = 0; f < FUNCTIONS; f++)
+          if (f != 1) list.push_back(send(make_tlp(f, c, 16)));
       wait_cycles(60);
       held = 0;
       for (int f = 0; f < FUNCTIONS; f++) held += model.queue[4 * f + c].size();
-      if (held != 1)
-        fail($sformatf("R2: channel %0d took %0d TLPs against the granule reserve, expected 1", c, held));
+      $display("R2: channel %0d took %0d one-granule TLPs of %0d, %0d expected", c, held, list.size(), admitted);
+      if (held != admitted)
+        fail($sformatf("R2: channel %0d took %0d TLPs against the granule reserve, expected %0d", c, held,
+                       admitted));
       if (fab_tx_ready != ready_by_claims())
         fail($sformatf("R2: fab_tx_ready %04h with channel %0d on its reserve, expected %04h", fab_tx_ready, c,
                        ready_by_claims()));
@@ -2546,13 +2671,14 @@ module hiiaka_vcs_tb;
     set_weight(4, 1);
     wait_image();
 
-    // With every channel stalled, a 256-byte TLP fills each reserve. Then
-    // 256-byte completions and unordered writes take turns. With 4 granules
-    // in each of the other two channels, the rule of every channel becomes
-    // C + U <= 52 (granules of the completion and unordered channels), so
-    // 12 more are taken and the claims stop at 48 shared and 16 reserved
-    // granules. The one-granule writes offered behind them would be taken
-    // by any rule that let in more.
+    // With every channel stalled, 256-byte TLPs and one shorter TLP fill
+    // each reserve, spread over the functions. Then 256-byte completions and
+    // unordered writes take turns, and each of them takes 4 shared granules
+    // until the rule refuses, so the claims stop at the shared and reserved
+    // granules together. The fills are taken before the turns begin, because
+    // a channel that passed its reserve early would close the others below
+    // theirs. The one-granule writes offered behind them would be taken by
+    // any rule that let in more.
     start_case("P2 claims at 64 granules with every channel stalled, then the backlog leaves with new writes");
     begin
       tlp held[$];
@@ -2561,9 +2687,15 @@ module hiiaka_vcs_tb;
       int claimed = 0;
       int misses = 0;
       int taken_before, sent_before;
+      int expected_tlps = CHANNELS * ((RESERVE_GRANULES + 3) / 4) + SHARED_GRANULES / 4;
+      int expected_granules = CHANNELS * RESERVE_GRANULES + 4 * (SHARED_GRANULES / 4);
       for (int c = 0; c < CHANNELS; c++) stall_channel(c);
-      for (int c = 0; c < CHANNELS; c++) held.push_back(send(make_tlp(0, c, 64, 1)));
-      foreach (held[i]) wait_taken(held[i], 40, "P2 reserve");
+      for (int c = 0; c < CHANNELS; c++)
+        for (int i = 0; 4 * i < RESERVE_GRANULES; i++) begin
+          int size = RESERVE_GRANULES - 4 * i < 4 ? RESERVE_GRANULES - 4 * i : 4;
+          held.push_back(send(make_tlp(i % FUNCTIONS, c, 16 * size, 1)));
+        end
+      foreach (held[i]) wait_taken(held[i], 100, "P2 reserve");
       wait_cycles(10);
       if (fab_tx_ready != ready_by_claims())
         fail($sformatf("P2: fab_tx_ready %04h with every reserve full, expected %04h", fab_tx_ready,
@@ -2584,13 +2716,14 @@ module hiiaka_vcs_tb;
           late.delete(i);
         end
       for (int c = 0; c < CHANNELS; c++) claimed += model.queued_granules(c);
-      $display("P2: %0d TLPs holding %0d granules, %0d refused", model.queued_total(), claimed, late.size());
-      if (model.queued_total() != 16 || claimed != 64)
-        fail($sformatf("P2: %0d TLPs holding %0d granules taken with every channel stalled, expected 16 holding 64",
-                       model.queued_total(), claimed));
+      $display("P2: %0d TLPs holding %0d granules, %0d refused, expected %0d holding %0d", model.queued_total(),
+               claimed, late.size(), expected_tlps, expected_granules);
+      if (model.queued_total() != expected_tlps || claimed != expected_granules)
+        fail($sformatf("P2: %0d TLPs holding %0d granules taken with every channel stalled, expected %0d holding %0d",
+                       model.queued_total(), claimed, expected_tlps, expected_granules));
       if (fab_tx_ready != 0 || ready_by_claims() != 0)
-        fail($sformatf("P2: fab_tx_ready %04h with the claims at 64 granules, the rule allows %04h", fab_tx_ready,
-                       ready_by_claims()));
+        fail($sformatf("P2: fab_tx_ready %04h with the claims at %0d granules, the rule allows %04h", fab_tx_ready,
+                       claimed, ready_by_claims()));
 
       // Once the credits are back, every queue that the rule opens at the
       // queued granules must be ready, while one-granule posted writes keep
@@ -3622,7 +3755,7 @@ module hiiaka_vcs_tb;
     void'($urandom(seed));
     $display("TEST %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":     begin edge_limit = 30000; test_workload(); end
+      "workload":     begin edge_limit = 50000; test_workload(); end
       "latency":      begin edge_limit = 5000;  test_latency(); end
       "ordering":     begin edge_limit = 8000;  test_ordering(); end
       "credits":      begin edge_limit = 10000; test_credits(); end

@@ -25,36 +25,30 @@ after it at 6d230d7 on Run 15's routed database, ended SIGNOFF FAIL with
 27 checks passing and one failing: the RTL match (`rtl`), which passed on
 Run 15's final netlist, found two tag-allocator registers and the header
 store's macro clock inputs different. Every timing, slew, layout and
-function check passed. The RTL has a further throughput defect, not yet
-repaired (below), so it will change and be laid out again.**
+function check passed. The RTL has changed since (the granule claim rule,
+below) and is not laid out yet.**
 
-While one channel can't send, the other channels' payload slows to 10.7
-to 21.3 bytes a cycle. A channel whose heads can't be picked (posted
-writes without partner credits, or non-posted requests with every tag in
-use) keeps claiming until it holds its reserve of 4 and all 48 shared
-granules. Every other channel is then ready only while it holds no
-granule, and moves one TLP per claim-to-release round trip: 16-DW
-completions with RO flow at 10.67 bytes a cycle in and out, 64-DW ones at
-21.33, at every `FUNCTIONS`. The repair is a larger reserve per channel
-out of the same 64 granules, and its size is a trade. Measured with the
-bench as it stands, at `FUNCTIONS` = 4 (private runs, not committed):
+While one channel couldn't send, the other channels' payload slowed to
+10.67 to 21.33 bytes a cycle. A channel whose heads can't be picked
+(posted writes without partner credits, or non-posted requests with every
+tag in use) kept claiming until it held its reserve of 4 and all 48
+shared granules, and every other channel then moved one TLP per
+claim-to-release round trip. Each channel now has a reserve of 12
+granules and 16 are shared, still 64 in all. Measured with the bench at
+`FUNCTIONS` = 4 before the choice (private runs of the bench as it was,
+whose claim checks follow the old sizes):
 
 | Reserve, shared | Weighted shares, four posted queues under backpressure | Workload windows, bytes in and out |
 | --- | --- | --- |
-| 4, 48 (now) | within 0.05 | 64.00 and 64.00 |
+| 4, 48 (before) | within 0.05 | 64.00 and 64.00 |
 | 16, 0 | 0.198, 0.269, 0.267, 0.267 against 0.1 to 0.4 (fails) | 64.00 and 64.00 |
-| 12, 16 | 0.103, 0.207, 0.312, 0.378 | 64.00 and 64.00 |
 | 14, 8 | 0.105, 0.208, 0.316, 0.370 | 63.98 in after a stall (fails) |
+| 12, 16 | 0.103, 0.207, 0.312, 0.378 | 64.00 and 64.00 |
 
-The bench's claim checks (cases R2 and P2, the stall windows' occupancy
-floor) and its reference model follow the sizes and must change with
-them, and the stalled-channel cases must be run on the chosen sizes.
-
-
-
-The RTL was repaired at six faults found at the block's ports, each with
+The RTL was repaired at seven faults found at the block's ports, each with
 a testbench case that fails on the RTL before the repair and passes after
-it (90b9479 before the first five, 316d33c before the sixth):
+it (90b9479 before the first five, 316d33c before the sixth, 960a6d1
+before the seventh):
 
 | Fault | Repair | Test |
 | --- | --- | --- |
@@ -64,6 +58,7 @@ it (90b9479 before the first five, 316d33c before the sixth):
 | tagged reads sustained 0.64 picks a cycle once their completions came back | tracker banks read first; allocations wait in a 3-entry queue per bank, completions that end their requests leave free marks (8 per bank), and the rare partial completion's word is held in the merge (5 words for all banks), with forwarding of the latest write (8f42777) | `test=workload`, window of reads with completions 20 to 60 cycles later |
 | an APB reset made a request edge that the core took for a handshake | the core watches the registered APB reset, one clk_apb cycle ahead of the requests' clear, and takes each request one register later (82f786f, 6825782, c87fcfb) | `test=reset_apb`: resets at clk_core 9.4 and 8.0 ns, core reset inside an APB reset, power-up with clk_apb stopped |
 | `STATUS.image_current` read 1 right after a weight write | compared with the registers as they are (82f786f) | `test=config`: STATUS read right behind a weight write |
+| while one channel couldn't send, completions flowed at 10.67 to 21.33 bytes a cycle | a reserve of 12 granules per channel and 16 shared, 64 in all | `test=workload`, windows with the posted channel out of credits (16-DW and 64-DW completions) and with every tag in use; cases R2 and P2 and the stall windows' floor follow the new sizes |
 
 The payload repair uses 64 of the 128 granules. At full load one half is
 read and the other written in every cycle, so nothing steers how the halves
@@ -143,21 +138,22 @@ read-back and arc checks at SS, TT and FF; the pin order equals
 ### Targets
 
 The first rows (bench, coverage, mutants, models) come from the current
-RTL, each from the run the row names; "the landing test of 616f31e" is a
-local `make ci` of that commit (`runs/ci.rst`). Every layout and sign-off
-figure below them comes from Run 16's sign-off run (`make signoff
+RTL, each from the run the row names; "the claim repair's bench run" is
+`signoff run signoff/hiiaka_vcs.toml --only lock,design,bench,coverage,mutants`
+on this commit's RTL and bench. Every layout and sign-off figure below
+them comes from the RTL before the claim repair, from Run 16's sign-off run (`make signoff
 SIGNOFF_ARGS=--record` on Run 15's routed database, ECO stage and after at
 6d230d7) or, where the row says so, from its own checks
 (`build/own_checks.log` of the same build).
 
 | Target | Specification | Measured | Met |
 | --- | --- | --- | --- |
-| picks per cycle, sustained workload | at least 1.0 | 1.0, the least of six windows: mixed, posted, one-granule TLPs after a 100-cycle link stall, tagged reads with completions, mixed 16 to 64-DW and 48-DW TLPs after a stall (bench `test=workload`, landing test of 616f31e) | yes |
-| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes, the least of the windows with payload (same); while one channel can't send, completions flow at 10.67 to 21.33 bytes a cycle (Status) | **no** |
+| picks per cycle, sustained workload | at least 1.0 | 1.0, the least of the four windows that judge picks: mixed, posted, one-granule TLPs after a 100-cycle link stall, tagged reads with completions (bench `test=workload`, the claim repair's bench run) | yes |
+| payload in and out per cycle | at least 64 bytes | 64 and 64 bytes, the least of the eight windows with payload, three of them with a channel that can't send (same) | yes |
 | pick to south edge, uncontended | at most 7 cycles | 7, the most over lone TLPs of 1 to 4 granules (bench `test=latency`, same) | yes |
 | completion south to north | at most 6 cycles | 5 (same) | yes |
-| bench coverage | 90% of lines and branches | 100% of lines (996) and branches (423), no exclusion (landing test of 616f31e) | yes |
-| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (landing test of 616f31e); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
+| bench coverage | 90% of lines and branches | 100% of lines (996) and branches (423), no exclusion (the claim repair's bench run) | yes |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 19 of 20 (the claim repair's bench run); survivors: a free-mark count that ignores a cancel (only more cautious, invisible at the ports) and the parity check's forward guard (no parity error can be made at the ports) | yes |
 | Murphi models | each within 5 minutes without error | ordering 35 s, pick_credits 76 s, pick_order 192 s (27,331,840 states), no error, 4 threads (`make model` at 616f31e) | yes |
 | gate-level bench | every run on both netlists | 24 of 24 | yes |
 | RTL match of the final netlist | proved equal | 4 of 6 items (7,482 s): `u_tag_allocator.stage_group` and `stage_in_group` and the header store macros' clock inputs differ; compared with `scan_en` and `scan_mode` at 0. Run 15's final netlist passed 6 of 6 (Status) | **no** |
@@ -227,16 +223,21 @@ Known weaknesses:
 - The scan-mode case S2 (`test=reset_apb`) rests on the specification's
   read edges of a lone TLP and on flops capturing on `scan_clk` with
   `scan_en` 0; the documents promise no flop state across `scan_mode`.
-- The payload pool uses 64 of its 128 granules: claims stay within 48
-  shared and 4 x 4 reserved granules, the bound that keeps a free granule
-  in each half while one waits. A bound nearer 128 would need a write rule
+- The payload pool uses 64 of its 128 granules: claims stay within 4 x 12
+  reserved and 16 shared granules, the bound that keeps a free granule in
+  each half while one waits. A channel that can't send keeps up to 28
+  granules, and the others keep 12 each, three largest TLPs in flight;
+  the stalled-channel windows run at `FUNCTIONS` = 4 in the sign-off
+  bench, and were not run at 6 or 8 on the repaired RTL. A bound nearer 128 would need a write rule
   that steers the halves at full load, which the design does not have.
 - The workload's stall windows check that the backlog holds the claims at
-  their bound (mean occupancy at the ports at least 48 + 4k + 2d); the
-  margin is about 2.3 granules at `FUNCTIONS` = 4. The backpressure case
-  P2 checks that claims are held at 64 granules, but not a claim that ends
-  early, and case R2's one-granule count is the same under a shared pool
-  of 112 or 48 granules (only the ready vector differs).
+  their bound: mean occupancy at the ports at least H + 3 + 2d, where H is
+  the least claim total that closes every loaded queue (46 for three
+  channels). The means were 55.3 and 56.3 against 51.0 at `FUNCTIONS` = 4,
+  so the floor is loose. The backpressure case P2 checks that claims are
+  held at 64 granules, but not a claim that ends early. The bench's
+  expected counts in R2 and P2 come from the reference model's two sizes,
+  so a change of sizes moves test and model together.
 - Completions can bunch in one tracker bank. A Python model of the bank
   conflicts gives 0.998 of the full completion rate with 8 free marks per
   bank; in the bench's tagged window the tags in use stay at 50 (peak 55),
