@@ -357,8 +357,12 @@ figures from them. On the repaired RTL, at ``FUNCTIONS`` = 4 (seed 1):
 The weighted shares there were 0.103, 0.207, 0.312 and 0.378. R2 held 10
 TLPs of 256 bytes in two stalled channels and took 9 one-granule TLPs into
 a channel at its reserve, P2 16 TLPs holding 64 granules, each as the
-model expected. The new windows were not run at ``FUNCTIONS`` = 6 or 8 on
-the repaired RTL, and the RTL is not laid out yet.
+model expected. In private builds at ``FUNCTIONS`` = 6 and 8 (the sign-off
+bench's Verilator command lines, with ``FUNCTIONS`` changed in copies of
+the top and the model) the whole workload test passed on the repaired RTL:
+every window at 64.00 bytes a cycle in and out, the stall windows' means
+44.3 against a floor of 42.0 for two loaded channels at both sizes. The
+RTL is not laid out yet.
 
 Layout runs of the repaired RTL
 -------------------------------

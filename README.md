@@ -228,7 +228,9 @@ Known weaknesses:
   each half while one waits. A channel that can't send keeps up to 28
   granules, and the others keep 12 each, three largest TLPs in flight;
   the stalled-channel windows run at `FUNCTIONS` = 4 in the sign-off
-  bench, and were not run at 6 or 8 on the repaired RTL. A bound nearer 128 would need a write rule
+  bench; at 6 and 8 they were run in private builds of the bench (the
+  sign-off bench's Verilator command lines, with `FUNCTIONS` changed in
+  copies of the top and the model), where the whole workload test passed. A bound nearer 128 would need a write rule
   that steers the halves at full load, which the design does not have.
 - The workload's stall windows check that the backlog holds the claims at
   their bound: mean occupancy at the ports at least H + 3 + 2d, where H is
